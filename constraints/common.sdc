@@ -31,11 +31,3 @@ set_max_delay 1250 -ignore_clock_latency -from [get_ports power_good]
 set_false_path -hold -from [get_ports power_good]
 set_max_delay 1250 -ignore_clock_latency -to [get_ports power_request]
 set_false_path -hold -to [get_ports power_request]
-
-# the resets assert asynchronously and reach the registers only through their synchronizers, which get
-# the crossing bound and no hold check. The gates that block the ports during reset are timed only in
-# shift, where every port has a budget.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_pins u_core_reset/u_sync/u_stage1/D]
-set_max_delay 1250 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_pins u_ring_reset/u_sync/u_stage1/D]
-set_false_path -hold -from [get_ports core_rst_n] -to [get_pins u_core_reset/u_sync/u_stage1/D]
-set_false_path -hold -from [get_ports ring_rst_n] -to [get_pins u_ring_reset/u_sync/u_stage1/D]

@@ -6,6 +6,14 @@ source constraints/common.sdc
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# the resets assert asynchronously and reach the registers only through their synchronizers, which get
+# the crossing bound and no hold check. In shift the synchronizers are bypassed and the reset ports
+# carry the port budget instead, which also times the gates that block the ports during reset.
+set_max_delay 1250 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_pins u_core_reset/u_sync/u_stage1/D]
+set_max_delay 1250 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_pins u_ring_reset/u_sync/u_stage1/D]
+set_false_path -hold -from [get_ports core_rst_n] -to [get_pins u_core_reset/u_sync/u_stage1/D]
+set_false_path -hold -from [get_ports ring_rst_n] -to [get_pins u_ring_reset/u_sync/u_stage1/D]
+
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set ring_outside [at_mean_arrival ring_clk]

@@ -14,6 +14,20 @@ if {$core_utilization != $target_utilization} { fault "the settings start the fl
 if {$scan_max_length > $target_chain_length} { fault "the settings allow chains of $scan_max_length flops" }
 if {$routing_layers ne $target_layers} { fault "the settings route signals on [join $routing_layers -]" }
 
+# sign-off's IR sources must be this build's bump sites
+set sources $build/reports/power_sources.toml
+if {![file exists $sources]} {
+    fault "$sources is missing"
+} else {
+    set file [open $sources]
+    set built [read $file]
+    close $file
+    set file [open signoff/power_sources.toml]
+    set committed [read $file]
+    close $file
+    if {$built ne $committed} { fault "signoff/power_sources.toml differs from $sources" }
+}
+
 # utilization at the floorplan
 set floorplan [odb::dbDatabase_create]
 odb::read_db $floorplan $build/2_floorplan.odb
