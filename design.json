@@ -100,13 +100,19 @@
       "tests/cases/single.stim",
       "tests/cases/single.expect",
       "tests/cases/random.stim",
-      "tests/cases/random.expect"
+      "tests/cases/random.expect",
+      "tests/cases/sides.stim",
+      "tests/cases/sides.expect",
+      "tests/cases/engines.stim",
+      "tests/cases/engines.expect",
+      "tests/cases/unions.stim",
+      "tests/cases/unions.expect"
     ],
     "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +case=workload",
-      "+test=review +case=r1_a:r1_b:r2:r3_overflow:r3_fullset:r3_lines257:r4_groups9:r4_groups16:r6_cross:r6_tworow:r11:bounds",
+      "+test=review +case=r1_a:r1_b:r2:r3_overflow:r3_fullset:r3_lines257:r4_groups9:r4_groups16:r6_cross:r6_tworow:r11:bounds:sides:engines:unions",
       "+test=random +case=random",
       "+test=power +case=basic:single",
       "+test=resets +case=basic",

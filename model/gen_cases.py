@@ -120,6 +120,44 @@ def r3_lines257():
     return [region(cells, 0, 8)]
 
 
+# With Rs = 0 every column turns must-repair at its first fail, so no fault is appended and
+# only the line counters can stop the region. Here 32 hub rows take eight fails each on 256
+# columns, and eight of the hubs share a map set. At the 257th column a ninth row in that
+# set makes the region host, because the row side is checked first. A 257th column on a row
+# of another set makes it irreparable, and the ninth row that follows changes nothing. The
+# column side with Cs = 0 mirrors the first: a 257th row whose column is a ninth in a full
+# column set makes the region irreparable.
+def lines_region(side, full_set, ninth_first):
+    line_set = model.row_set if side == model.ROW else model.column_set
+    base = 0x5000 if side == model.ROW else 0x400
+    in_set = [a for a in range(base, base + 0x1000) if line_set(a) == full_set]
+    elsewhere = [a for a in range(base, base + 0x1000) if line_set(a) != full_set]
+
+    def cell(line, other):
+        return (line, other) if side == model.ROW else (other, line)
+
+    others = iter(range(0x100, 0x1000) if side == model.ROW else range(0x6000, 0x10000))
+    hubs = in_set[:8] + elsewhere[:24]
+    cells = [cell(line, next(others)) for line in hubs for _ in range(8)]
+    if ninth_first:
+        cells.append(cell(in_set[8], next(others)))
+    else:
+        cells.append(cell(elsewhere[24], next(others)))
+        cells.append(cell(in_set[8], next(others)))
+    return region(cells, 0, 8) if side == model.ROW else region(cells, 8, 0)
+
+
+# The column side of the collect limits and the order of the sides: a ninth column in one
+# set, and the 257th line of one side met together with a full set of the other. Each
+# region comes twice, once for each bank.
+def sides():
+    columns = [(0x0200 + a, (a << 6) | (a ^ 5)) for a in range(9)]
+    regions = [region(columns, 8, 8), region(columns[::-1], 8, 8)]
+    for side, full_set, ninth_first in ((model.ROW, 0x15, True), (model.ROW, 0x2A, False), (model.COLUMN, 0x0C, True)):
+        regions += [lines_region(side, full_set, ninth_first), lines_region(side, full_set ^ 0x3F, ninth_first)]
+    return regions
+
+
 def r4_groups9():
     cells = [(0x10, 0x10), (0x20, 0x21), (0x31, 0x30), (0x42, 0x40), (0x55, 0x57), (0x66, 0x61)]
     cells += [(0x70, 0x70), (0x70, 0x71), (0x70, 0x72), (0x70, 0x73)]
@@ -236,6 +274,259 @@ def bounds():
     return regions
 
 
+# Hub lines in a chain. Neighbours on different sides share a fault, and neighbours on one
+# side share a link line of two fails. Each hub gets leaves until two of its fails lie on no
+# other hub, then leaves in turn up to size fails, so the hubs are the one smallest cover.
+def hub_chain(hubs, rows, columns, size=0):
+    lines = [next(rows) if side == model.ROW else next(columns) for side in hubs]
+    cells = []
+    fails = [0] * len(hubs)
+    own = [0] * len(hubs)
+
+    def add(i, other):
+        cells.append((lines[i], other) if hubs[i] == model.ROW else (other, lines[i]))
+        fails[i] += 1
+        own[i] += 1
+
+    def leaf(i):
+        add(i, next(columns) if hubs[i] == model.ROW else next(rows))
+
+    for i in range(len(hubs) - 1):
+        if hubs[i] != hubs[i + 1]:
+            row, column = (lines[i], lines[i + 1]) if hubs[i] == model.ROW else (lines[i + 1], lines[i])
+            cells.append((row, column))
+            fails[i] += 1
+            fails[i + 1] += 1
+        else:
+            link = next(columns) if hubs[i] == model.ROW else next(rows)
+            add(i, link)
+            add(i + 1, link)
+    for i in range(len(hubs)):
+        while own[i] < 2:
+            leaf(i)
+    i = 0
+    while len(cells) < size and min(fails) < 8:
+        if fails[i % len(hubs)] < 8:
+            leaf(i % len(hubs))
+        i += 1
+    return cells, lines
+
+
+def lines_from(number):
+    return iter(range(0x0800 + 0x0400 * (number % 56), 0x10000)), iter(range(0x020 + 0x011 * (number % 64), 0x1000))
+
+
+# groups in rank order, each shuffled in place, with their hubs checked as the repair
+def hub_region(groups, number, rng, rs=8, cs=8):
+    cells = []
+    hub_rows = set()
+    hub_columns = set()
+    for group, hubs, lines in groups:
+        group = list(group)
+        rng.shuffle(group)
+        cells += group
+        hub_rows |= {line for side, line in zip(hubs, lines) if side == model.ROW}
+        hub_columns |= {line for side, line in zip(hubs, lines) if side == model.COLUMN}
+    records = [(row, column, 0, i == len(cells) - 1) for i, (row, column) in enumerate(cells)]
+    result = model.solve_region(records, rs, cs, engine_count=ENGINES)
+    assert result.status == model.REPAIRED, number
+    assert set(result.rows) == hub_rows and set(result.columns) == hub_columns, number
+    return region(cells, rs, cs)
+
+
+# the fewest lines for a filler of at least size fails, from the side with more spares left
+def filler(size, rows_left, columns_left):
+    sides = (model.ROW, model.COLUMN) if rows_left >= columns_left else (model.COLUMN, model.ROW)
+    for capacity, shape in ((8, 1), (15, 0), (16, 2), (24, 3)):
+        if capacity < size:
+            continue
+        if shape == 0:
+            if rows_left >= 1 and columns_left >= 1:
+                return [model.ROW, model.COLUMN]
+            continue
+        for side in sides:
+            if (rows_left if side == model.ROW else columns_left) >= shape:
+                return [side] * shape
+    return None
+
+
+# The group of rank position needs row_count rows and a few columns, and the others are
+# stars, crosses and pairs of hub lines, no smaller before it and no larger after it, within
+# eight spares a side, so that the repair uses that engine's vector at row_count.
+def engine_region(position, row_count, number, rng):
+    for variant in range(3):
+        rows, columns = lines_from(number + 7 * variant)
+        column_count = (position + variant) % 3
+        heavy_hubs = [model.ROW] * row_count + [model.COLUMN] * column_count
+        if row_count == 0:
+            heavy_hubs = [model.COLUMN] * (2 + column_count)
+        heavy, heavy_lines = hub_chain(heavy_hubs, rows, columns)
+        rows_left = 8 - heavy_hubs.count(model.ROW)
+        columns_left = 8 - heavy_hubs.count(model.COLUMN)
+        groups = []
+        for place in range(ENGINES):
+            if place == position:
+                groups.append((heavy, heavy_hubs, heavy_lines))
+                continue
+            size = len(heavy) if place < position else 2
+            hubs = filler(size, rows_left, columns_left)
+            if hubs is None:
+                break
+            rows_left -= hubs.count(model.ROW)
+            columns_left -= hubs.count(model.COLUMN)
+            cells, lines = hub_chain(hubs, rows, columns, size if place < position else min(len(heavy), 8))
+            if (place < position and len(cells) < len(heavy)) or (place > position and len(cells) > len(heavy)):
+                break
+            groups.append((cells, hubs, lines))
+        if len(groups) == ENGINES:
+            return hub_region(groups, number, rng)
+    return None
+
+
+# hub lines of one side, each crossing the same lines of the other side
+def block(side, hubs, others, rows, columns):
+    lines = [next(rows) if side == model.ROW else next(columns) for _ in range(hubs)]
+    crossed = [next(columns) if side == model.ROW else next(rows) for _ in range(others)]
+    cells = [(line, other) if side == model.ROW else (other, line) for line in lines for other in crossed]
+    return cells, [side] * hubs, lines
+
+
+# Full groups on the later engines: trees of 24 faults on 12 and 13 lines in both
+# orientations, three lines of eight fails and their 22 crossed lines, and blocks whose every
+# line has two or more fails, so that every slot of an engine's line tables is found again.
+# Some regions list their groups smallest first, so that the ranking reverses them, and a
+# region of fewer and smaller groups follows, which must not be ranked with the groups
+# before it.
+def full_groups(number, rng):
+    row, column = model.ROW, model.COLUMN
+    wide = ("chain", [row, column, row, column], 24)
+    tall = ("chain", [column, row, column, row], 24)
+    plans = [
+        [wide, tall, wide, tall],
+        [tall, wide, tall, wide],
+        [("chain", [column] * 3, 24), ("chain", [row] * 3, 24), ("chain", [column] * 3, 24),
+         ("chain", [row] * 3, 24), tall],
+        [("chain", [row] * 3, 24), ("chain", [column] * 3, 24), ("chain", [row] * 3, 24),
+         ("chain", [column] * 3, 24), wide],
+        [("block", row, 2, 12), ("block", column, 2, 12)] * 3,
+        [("block", column, 2, 12), ("block", row, 2, 12)] * 3,
+        [("block", row, 3, 8), ("block", column, 3, 8), ("block", column, 3, 8), ("block", row, 3, 8),
+         ("chain", [row], 8), ("chain", [column], 8)],
+        [("chain", [row], 3), ("chain", [column], 4), wide, tall],
+        [("chain", [column], 5)],
+        [("chain", [row], 2), ("chain", [column], 3), ("chain", [row] * 2, 16), ("chain", [column] * 2, 16),
+         ("chain", [column] * 3, 24), ("chain", [row] * 3, 24)],
+        [("chain", [column], 8), ("chain", [row], 7), ("chain", [column], 6), ("chain", [row], 5)],
+        [("chain", [column], 3), ("chain", [row], 4), ("chain", [column] * 2, 10), ("chain", [row] * 2, 12),
+         ("chain", [column] * 2, 14), ("chain", [row] * 2, 16)],
+        [("chain", [row], 8), ("chain", [column], 7), ("chain", [row], 6), ("chain", [column], 5),
+         ("chain", [row], 4)],
+    ]
+    regions = []
+    for plan in plans:
+        rows, columns = lines_from(number)
+        groups = []
+        for kind, shape, size, *more in plan:
+            if kind == "block":
+                groups.append(block(shape, size, more[0], rows, columns))
+            else:
+                cells, lines = hub_chain(shape, rows, columns, size)
+                groups.append((cells, shape, lines))
+        regions.append(hub_region(groups, number, rng))
+        number += 1
+    return regions
+
+
+# A zigzag of k hub lines on one side and k + 1 on the other, so that every hub is a line of
+# the repair and of the search, on each engine with the largest k that the spares allow.
+def zigzag_regions(number, rng):
+    regions = []
+    for position in range(ENGINES):
+        length = 8 if position <= 3 else (7 if position == 4 else 4)
+        for side in (model.COLUMN, model.ROW):
+            other = model.ROW if side == model.COLUMN else model.COLUMN
+            rows, columns = lines_from(number)
+            groups = []
+            for place in range(position):
+                hubs = [other] * (2 if length > 4 else 1)
+                cells, lines = hub_chain(hubs, rows, columns, 2 * length)
+                groups.append((cells, hubs, lines))
+            cells, lines = hub_chain([side] * length, rows, columns)
+            groups.append((cells, [side] * length, lines))
+            spare = (8 - length, 8 - sum(len(hubs) for _, hubs, _ in groups[:position]))
+            for place in range(position + 1, ENGINES):
+                hubs = [side] if spare[0] > 0 else [other]
+                spare = (spare[0] - 1, spare[1]) if spare[0] > 0 else (spare[0], spare[1] - 1)
+                cells, lines = hub_chain(hubs, rows, columns, 3)
+                groups.append((cells, hubs, lines))
+            regions.append(hub_region(groups, number, rng))
+            number += 1
+    return regions
+
+
+# The group of the last rank is loaded last and searches longest, so the solve time shows
+# which side its engine enumerates: taller than wide, wider than tall, square and a column
+# of three.
+def last_engine(position, number, rng):
+    regions = []
+    for hubs, size in (([model.COLUMN] * 3, 0), ([model.ROW] * 3, 0), ([model.ROW, model.COLUMN], 0),
+                       ([model.COLUMN], 3)):
+        rows, columns = lines_from(number)
+        groups = []
+        for place in range(position):
+            side = model.ROW if place % 2 == 0 else model.COLUMN
+            cells, lines = hub_chain([side], rows, columns, 8)
+            groups.append((cells, [side], lines))
+        cells, lines = hub_chain(hubs, rows, columns, size)
+        groups.append((cells, hubs, lines))
+        regions.append(hub_region(groups, number, rng))
+        number += 1
+    return regions
+
+
+def engines():
+    rng = random.Random(1070)
+    regions = []
+    for position in range(ENGINES):
+        for row_count in range(9):
+            item = engine_region(position, row_count, len(regions), rng)
+            if item is not None:
+                regions.append(item)
+    regions += full_groups(len(regions), rng)
+    regions += zigzag_regions(len(regions), rng)
+    for position in range(1, ENGINES):
+        regions += last_engine(position, len(regions), rng)
+    return regions
+
+
+# A rank-k tree made by unions alone: a second rank k-1 tree is linked under the first through
+# a column right under its root. Its deepest column ends k steps from the new root, under a
+# row k - 1 steps from it.
+def ranked_tree(rank, rows, columns):
+    if rank == 1:
+        row, column = next(rows), next(columns)
+        return [(row, column)], row, column, row, column
+    cells, root, shallow, _, _ = ranked_tree(rank - 1, rows, columns)
+    other, _, other_shallow, deep_row, deep_column = ranked_tree(rank - 1, rows, columns)
+    return cells + other + [(root, other_shallow)], root, shallow, deep_row, deep_column
+
+
+# Finds from a deep column and from a deep row, each walking the whole path and rewriting
+# every node on it, in both banks. A second find from the same node then takes one step. A
+# rank-5 tree has 31 faults, so that region is host.
+def unions():
+    regions = []
+    for rank in (4, 4, 3, 3, 5, 5):
+        rows = iter(range(0x0A00 + 0x40 * rank, 0x10000))
+        columns = iter(range(0x300 + 0x20 * rank, 0x1000))
+        cells, _, _, deep_row, deep_column = ranked_tree(rank, rows, columns)
+        cells += [(next(rows), deep_column), (next(rows), deep_column), (deep_row, next(columns))]
+        more, _, _, deep_row, deep_column = ranked_tree(min(rank, 4), rows, columns)
+        more += [(deep_row, next(columns)), (deep_row, next(columns)), (next(rows), deep_column)]
+        regions.append(region(cells + more, 8, 8))
+    return regions
+
+
 def random_region(rng):
     rs = rng.randint(0, 8)
     cs = rng.randint(0, 8)
@@ -312,6 +603,9 @@ CASES = {
     "r6_tworow": r6_tworow,
     "r11": r11,
     "bounds": bounds,
+    "sides": sides,
+    "engines": engines,
+    "unions": unions,
     "basic": basic,
     "single": single,
     "random": random_case,

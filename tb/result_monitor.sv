@@ -33,6 +33,7 @@ module result_monitor (
   int lost_seen = 0;
   bit last_lost = 0;
   realtime header_times[$];
+  logic [63:0] headers[$];
   int solve_worst_percent = 0;
 
   logic valid_before = 1'b0;
@@ -174,6 +175,7 @@ module result_monitor (
       if (result_valid === 1'b1 && result_ready === 1'b1) begin
         if (beat == 0) begin
           header_times.push_back($realtime);
+          headers.push_back(result_data);
           first_at_header = first_pending;
           first_pending = 0;
         end

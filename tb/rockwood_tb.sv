@@ -464,6 +464,7 @@ module rockwood_tb;
                      label, data[3:0], data[4], data[5], data[6], data[7], state, request, good, error_bit, waiting));
   endtask
 
+  // an analysis domain that is off is idle (STATUS bit 7)
   task automatic check_status(input logic [7:0] mask, input logic [7:0] value, input string label);
     logic [31:0] data;
     read_register(STATUS_ADDRESS, data);
@@ -527,20 +528,25 @@ module rockwood_tb;
     check_counts("after the workload");
   endtask
 
-  // review cases, one after another in one run
-  task automatic test_review();
-    string name;
+  function automatic void split_names(input string names, ref string list[$]);
     int start;
-    power_up(0, "review power-up");
     start = 0;
-    for (int i = 0; i <= case_names.len(); i++) begin
-      if (i == case_names.len() || case_names[i] == ":" || case_names[i] == ",") begin
-        name = case_names.substr(start, i - 1);
-        if (name.len() != 0)
-          run_case(name);
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i == names.len() || names[i] == ":" || names[i] == ",") begin
+        if (i > start)
+          list.push_back(names.substr(start, i - 1));
         start = i + 1;
       end
     end
+  endfunction
+
+  // review cases, one after another in one run
+  task automatic test_review();
+    string names[$];
+    power_up(0, "review power-up");
+    split_names(case_names, names);
+    foreach (names[i])
+      run_case(names[i]);
     check_counts("after the review cases");
   endtask
 
@@ -554,10 +560,13 @@ module rockwood_tb;
     check_counts("after the random case");
   endtask
 
+  localparam int SOLVE_COUNT_LIMIT = 65535;
+
   // result_ready held low while the banks fill, then released
   task automatic test_backpressure();
     int accepted_before;
     int total_regions;
+    logic [15:0] reported;
 
     load_case(case_names);
     power_up(0, "backpressure power-up");
@@ -582,7 +591,7 @@ module rockwood_tb;
     if (result_valid !== 1'b1)
       fail("no result offered while result_ready was held low");
     note($sformatf("sender stalled after %0d records with result_ready low", u_link.accepted));
-    check_status(8'h3E, 8'h28, "while result_ready is held low");
+    check_status(8'hBE, 8'h28, "while result_ready is held low");
 
     // release slowly, then fully
     u_results.hold = 0;
@@ -608,6 +617,17 @@ module rockwood_tb;
     join
     u_results.hold = 0;
     u_results.drain(60000, "stop and go");
+
+    // a region that waits longer than the count's range reports the saturated count
+    u_results.hold = 1;
+    send_regions(0, 3, 1);
+    cycles(SOLVE_COUNT_LIMIT + 1500);
+    u_results.hold = 0;
+    u_results.drain(20000, "saturated solve count");
+    reported = u_results.headers[u_results.headers.size() - 1][47:32];
+    if (reported !== SOLVE_COUNT_LIMIT)
+      fail($sformatf("a region that waited %0d cycles for a result entry reports %0d solve cycles, expected %0d",
+                     SOLVE_COUNT_LIMIT + 1500, reported, SOLVE_COUNT_LIMIT));
     check_counts("after backpressure");
   endtask
 
@@ -641,7 +661,7 @@ module rockwood_tb;
     check_value("unused address 0x3F after a write", data, 32'h0);
     read_register(SPARES_ADDRESS, data);
     check_value("SPARES after a write to 0x3F", data & 32'hFF, 32'h00);
-    check_status(8'h3F, 8'h00, "before power-up");
+    check_status(8'hBF, 8'h80, "before power-up");
     check_status(8'h40, 8'h40, "first-result flag before any result");
 
     // posted reads: each frame returns the read before it
@@ -691,11 +711,18 @@ module rockwood_tb;
     check_power(4'd4, 1'b1, 1'b1, 1'b0, 1'b0, "RUN");
   endtask
 
+  // March C- takes ten operations a word, and the macros (four maps of 64 words, two fault
+  // lists of 256, four node files of 128 and the recombiner's 64) are tested in turn
+  localparam int MARCH_OPERATIONS = 10;
+  localparam int BIST_WORDS = 4 * 64 + 2 * 256 + 4 * 128 + 64;
+
   // memory BIST through the ring
   task automatic test_bist();
     logic [31:0] data;
     bit complete;
     realtime busy_seen_at;
+    realtime start_sent_at;
+    realtime held_off;
     int polls;
 
     load_case(case_names);
@@ -706,6 +733,7 @@ module rockwood_tb;
     power_up(0, "bist power-up");
     prepare_spares(0);
     u_host.write(BIST_ADDRESS, 32'h1);
+    start_sent_at = u_host.last_start + 45.0 * ring_period;
     read_register(BIST_ADDRESS, data);
     check_value("BIST just after the start", data & 32'hB, 32'h1);
 
@@ -739,6 +767,13 @@ module rockwood_tb;
     if (u_link.accepted != u_link.accepted_at_mark && u_link.first_accept_time < busy_seen_at)
       fail("a record was accepted while BIST was busy");
     wait (background_done);
+
+    // the record waits at least for every March C- operation, one a cycle
+    held_off = (u_link.first_accept_time - start_sent_at) / core_period;
+    note($sformatf("record offered during BIST taken %0.0f cycles after the start command", held_off));
+    if (held_off < MARCH_OPERATIONS * BIST_WORDS)
+      fail($sformatf("the record offered during BIST was taken %0.0f cycles after the start, before the %0d operations of March C-",
+                     held_off, MARCH_OPERATIONS * BIST_WORDS));
     u_results.drain(20000, "region after BIST");
 
     // a start with a region open is rejected
@@ -800,7 +835,7 @@ module rockwood_tb;
     u_board.lose();
     wait_request(1'b0, 100, "loss in mid-region");
     u_results.drain(5000, "lost result of the interrupted region");
-    check_status(8'h3F, 8'h01, "off after a loss in mid-region");
+    check_status(8'hBF, 8'h81, "off after a loss in mid-region");
     check_power(4'd0, 1'b0, 1'b0, 1'b1, 1'b0, "OFF after a loss in mid-region");
     check_counts("after a loss in mid-region");
     power_up(1, "power-up with the region open");
@@ -840,6 +875,8 @@ module rockwood_tb;
         #(target - $realtime);
       u_board.lose();
       wait_request(1'b0, 100, "loss near the result");
+      if (i < 3)
+        check_status(8'h80, 8'h80, $sformatf("off after a loss %0d cycles before the header", offsets[i]));
       u_results.drain(20000, "result sweep");
       outcomes.push_back(u_results.last_lost);
     end
@@ -881,9 +918,10 @@ module rockwood_tb;
     u_results.expect_lost(region_tag[big], {region_label(big), " open at a power loss"});
     send_records(big, 0, half, complete);
     cycles(8000);
-    check_status(8'h3D, 8'h29, "two entries held, two regions pending, one open");
+    check_status(8'hBD, 8'h29, "two entries held, two regions pending, one open");
     u_board.lose();
     wait_request(1'b0, 100, "loss with two pending regions");
+    check_status(8'h80, 8'h80, "off after a loss with two pending regions");
     u_results.hold = 0;
     u_results.drain(20000, "results and lost results");
     check_counts("after a loss with two pending regions");
@@ -915,7 +953,7 @@ module rockwood_tb;
     u_results.expect_lost(region_tag[single], {region_label(single), " of one record pending at a power loss"});
     send_records(single, 0, -1, complete);
     cycles(8000);
-    check_status(8'h3D, 8'h28, "two entries held, two regions pending, none open");
+    check_status(8'hBD, 8'h28, "two entries held, two regions pending, none open");
     u_board.lose();
     wait_request(1'b0, 100, "loss with a one-record region pending");
     u_results.hold = 0;
@@ -1190,7 +1228,7 @@ module rockwood_tb;
     core_rst_n <= 1'b1;
     u_results.hold = 0;
     check_power(4'd7, 1'b0, 1'b1, 1'b0, 1'b1, "WAIT_LOW after a core reset, power_good still high");
-    check_status(8'h7F, 8'h40, "after a core reset");
+    check_status(8'hFF, 8'hC0, "after a core reset");
     read_register(SPARES_ADDRESS, data);
     check_value("SPARES after a core reset", data & 32'hFF, 32'h88);
     prepare_spares(0);

@@ -10,9 +10,10 @@ CHECK_DATABASE ?= $(if $(wildcard $(BUILD)/final.odb),$(BUILD)/final.odb,$(BUILD
 CHAIN_REPORT ?= $(BUILD)/reports/scan_chains.txt
 HOLD_REPORT ?= $(BUILD)/reports/cts_repair.txt
 BUMPS ?= $(BUILD)/reports/bumps.txt
-# a VCD or SAIF of the bench's workload run on the netlist, and the netlist's instance in it
-IR_ACTIVITY ?=
-IR_ACTIVITY_SCOPE ?= rockwood_tb/dut
+# IR activity: the workload on the gate netlist by default, or a VCD or SAIF and the netlist's instance in it
+WORKLOAD_VCD = $(CHECKS)/activity/workload.vcd
+IR_ACTIVITY ?= $(WORKLOAD_VCD)
+IR_ACTIVITY_SCOPE ?= workload_tb/board/dut
 # CHECK_BREAK=1 gives each check its bad input, on which it must fail
 CHECK_BREAK ?=
 
@@ -20,7 +21,7 @@ GATE_SIM := tests/scripts/gate_sim.sh
 PREPARE = $(PYTHON) -B tests/scripts/prepare_gates.py $(CHECK_NETLIST) $(CHECKS)/$(1) --chains $(CHAIN_REPORT) $(3) \
 	$(if $(and $(CHECK_BREAK),$(2)),--break $(2)) > $(CHECKS)/$(1).log 2>&1 || { cat $(CHECKS)/$(1).log; exit 1; }
 
-.PHONY: own-checks check-scan check-xprop check-isolation check-bist-netlist check-figures check-ir check-netlist
+.PHONY: own-checks check-scan check-xprop check-isolation check-bist-netlist check-figures check-ir check-netlist check-activity
 
 own-checks: check-scan check-xprop check-isolation check-bist-netlist check-figures check-ir
 
@@ -66,7 +67,14 @@ check-figures:
 		$(OPENROAD) -exit -no_init tests/scripts/figures.tcl > $(CHECKS)/figures.log 2>&1; \
 		status=$$?; grep -v "^OpenROAD\|^Features\|^This program\|^Components" $(CHECKS)/figures.log; exit $$status
 
-check-ir:
+# The dump covers the collect of workload region 2 at the full link rate, while region 1 is solved in the other bank,
+# and the run ends with its last record. OpenSTA's read_vcd stops at $dumpoff, so the window is cut by the run alone.
+check-activity: check-netlist
+	@$(call PREPARE,activity,)
+	@rm -f $(WORKLOAD_VCD)
+	@EXTRA=tests/gates/activity_dump.sv TOPS=activity_dump $(GATE_SIM) workload_tb $(CHECKS)/activity +vcd=$(WORKLOAD_VCD)
+
+check-ir: $(if $(filter $(WORKLOAD_VCD),$(IR_ACTIVITY)),check-activity)
 	@mkdir -p $(CHECKS)/ir
 	@DATABASE=$(CHECK_DATABASE) BUMPS=$(BUMPS) LIMITS=signoff/rockwood.limits.toml OUT=$(CHECKS)/ir \
 		ACTIVITY=$(IR_ACTIVITY) ACTIVITY_SCOPE=$(IR_ACTIVITY_SCOPE) BREAK=$(CHECK_BREAK) \

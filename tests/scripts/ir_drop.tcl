@@ -2,13 +2,13 @@ source flow/settings.tcl
 source flow/procs.tcl
 set_thread_count $threads
 
-foreach name {DATABASE BUMPS LIMITS OUT} {
+foreach name {DATABASE BUMPS LIMITS OUT ACTIVITY ACTIVITY_SCOPE} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "FAIL $name is not set"
         exit 1
     }
 }
-foreach name {DATABASE BUMPS LIMITS} {
+foreach name {DATABASE BUMPS LIMITS ACTIVITY} {
     if {![file exists $::env($name)]} {
         puts "FAIL $name $::env($name) does not exist"
         exit 1
@@ -32,22 +32,29 @@ source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 0.01 -capacitance 0.147
 set_layer_rc -layer M9 -resistance 0.01 -capacitance 0.147
 
-# activity: the workload's when given, else the flow's estimate
-if {[info exists ::env(ACTIVITY)] && $::env(ACTIVITY) ne ""} {
-    if {![file exists $::env(ACTIVITY)]} {
-        puts "FAIL activity file $::env(ACTIVITY) does not exist"
-        exit 1
-    }
-    if {[string match *.saif $::env(ACTIVITY)]} {
-        read_saif -scope $::env(ACTIVITY_SCOPE) $::env(ACTIVITY)
-    } else {
-        read_vcd -scope $::env(ACTIVITY_SCOPE) $::env(ACTIVITY)
-    }
-    puts "activity: $::env(ACTIVITY)"
+# workload activity
+set activity_file $::env(ACTIVITY)
+if {[string match *.saif $activity_file]} {
+    read_saif -scope $::env(ACTIVITY_SCOPE) $activity_file
 } else {
-    set_power_activity -input -activity $activity
-    set_power_activity -pins [get_pins -of_objects [all_registers] -filter "direction == output"] -activity $activity
-    puts "activity: the flow's estimate ($activity on inputs and register outputs), no workload activity given"
+    read_vcd -scope $::env(ACTIVITY_SCOPE) $activity_file
+}
+utl::redirectStringBegin
+report_activity_annotation
+set text [utl::redirectStringEnd]
+set annotated [expr {[regexp -line {^(?:vcd|saif)\s+(\d+)} $text -> count] ? $count : 0}]
+if {![regexp -line {^unannotated\s+(\d+)} $text -> unannotated]} {
+    puts "FAIL no annotation count after reading $activity_file"
+    exit 1
+}
+set pins [expr {$annotated + $unannotated}]
+set annotated_pct [expr {$pins ? 100.0 * $annotated / $pins : 0.0}]
+puts [format "activity: %s, scope %s, %d of %d pins annotated (%.1f%%)" $activity_file $::env(ACTIVITY_SCOPE) \
+    $annotated $pins $annotated_pct]
+set least_annotated_pct 95.0
+if {$annotated_pct < $least_annotated_pct} {
+    puts [format "FAIL the activity annotates %.1f%% of the pins, less than %.0f%%" $annotated_pct $least_annotated_pct]
+    exit 1
 }
 
 # macro power of the limits
