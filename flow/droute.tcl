@@ -1,9 +1,25 @@
 source flow/settings.tcl
 source flow/procs.tcl
 set build $::env(BUILD)
-set_thread_count $threads
+# the router's result repeats only at a fixed thread count, and it is the longest stage, so it gets eight
+set route_threads 8
+set_thread_count $route_threads
 
 read_db $build/5_1_groute.odb
+read_power_intent
+
+# decap and fill go in ahead of the router, which then keeps clear of the decaps' M1 shapes; placed after
+# routing they could break spacing to the router's pin patches. Each gap takes its neighbours' implant.
+set fillers {}
+foreach flavour $flavours {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fillers ${cell}_ASAP7_75t_[flavour_tag $flavour]
+    }
+}
+filler_placement $fillers
+puts "supply connections: [connect_supplies]"
+check_supplies
+
 lassign $routing_layers bottom_layer top_layer
 set_routing_layers -signal $bottom_layer-$top_layer -clock M4-$top_layer
 detailed_route -output_drc $build/reports/droute_drc.rpt -verbose 1

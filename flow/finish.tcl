@@ -7,14 +7,6 @@ read_db $build/5_2_route.odb
 read_power_intent
 set block [ord::get_db_block]
 
-# decap where it fits, plain fill in the rest; each gap takes the flavour of its neighbours' implant
-set fillers {}
-foreach flavour $flavours {
-    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-        lappend fillers ${cell}_ASAP7_75t_[flavour_tag $flavour]
-    }
-}
-filler_placement $fillers
 check_placement -verbose -report_file_name $build/reports/final_placement.txt
 puts "supply connections: [connect_supplies]"
 check_supplies
