@@ -5,8 +5,7 @@ The plan was reviewed before design work by engineers who had no part in it and 
 worked concrete cases through it. A second reading of the plan added cases R12 to R15.
 Each finding below changed the plan or the design, and each names the test or run that
 shows the fix. A run named as a bench run is one of the runs listed in
-``design.json`` and is checked against the reference model. Runs that belong to the
-routed design are marked as open until that run exists.
+``design.json`` and is checked against the reference model.
 
 .. list-table::
    :header-rows: 1
@@ -54,7 +53,7 @@ routed design are marked as open until that run exists.
      - high
      - scan_mode holds the clamps open and power_request high. VDD_SW stays on in
        scan mode.
-     - Scan shift simulation through every chain (``make check-scan``), run on the placed
+     - Scan shift simulation through every chain (``make check-scan``), run on the final
        netlist. It also checks that power_request stays high and every clamp open.
    * - R6
      - For fails (1,1), (1,2), (1,3), (2,1), (3,1) the smallest fitting row count
@@ -70,7 +69,7 @@ routed design are marked as open until that run exists.
        discarded on clamping. Loss of power_good is handled in every state after
        request.
      - Bench run ``test=power``, and the isolation simulation (``make check-isolation``),
-       run on the placed netlist.
+       run on the final netlist.
    * - R8
      - power_good fell at record 300 of 600, and after power-up the cleared bank took
        records 300 to 600 as a whole region with the same tag.
@@ -85,7 +84,8 @@ routed design are marked as open until that run exists.
      - high
      - The cell estimate states them, pin edges keep room, and macro clock pins are
        hung on the register tree after the tree is built.
-     - Hold-buffer counts in the runs after clock tree and repair (open).
+     - Hold-buffer counts in the run records: 9,317 after global route in the first full
+       pass (``runs/first_full_pass.rst``), counted by ``make check-figures``.
    * - R10
      - Bank 1's maps at the east end drew VDD_SW from one bump 50 um away, about 3.4%
        drop at 1.25 times the peak.
@@ -93,8 +93,9 @@ routed design are marked as open until that run exists.
      - Maps sit toward the centre and register files and fault lists at the ends.
        Straps are sized from an IR estimate at the floorplan stage, and the sources
        are a bump wide.
-     - IR estimate at the power grid stage (``make check-ir``), run on the placed design.
-       The sign-off IR check on both rails is open until the routed design exists.
+     - Sign-off's IR check at the bump sites on the routed design (VSS 2.06%, VDD_SW
+       1.39%, VDD 0.28% at the workload), and ``make check-ir`` with the workload's
+       activity and the drop along the VDD band (``runs/first_full_pass.rst``).
    * - R11
      - A 4-bit rank field cannot hold 16 group numbers and an unassigned state, so a
        rank-3 root read as group 3 and unrelated groups merged.

@@ -58,3 +58,13 @@ beside this file give the cause and the fix.
      -
      - 34,487 (core)
      - ``clock_tree_global_route.rst``
+   * - first full pass, to GDS and sign-off
+     - 5018265
+     - sign-off (SIGNOFF FAIL)
+     - -0.035
+     - -0.058
+     - -0.080 (shift, SS), -0.0003 (func, FF)
+     - none
+     - 0
+     - 34,713 (core), 11,041 cells
+     - ``first_full_pass.rst``

@@ -8,7 +8,6 @@ PLACED_NETLIST := $(CHECKS)/netlist/place.v
 CHECK_NETLIST ?= $(if $(wildcard $(BUILD)/final.v),$(BUILD)/final.v,$(PLACED_NETLIST))
 CHECK_DATABASE ?= $(if $(wildcard $(BUILD)/final.odb),$(BUILD)/final.odb,$(BUILD)/3_place.odb)
 CHAIN_REPORT ?= $(BUILD)/reports/scan_chains.txt
-HOLD_REPORT ?= $(BUILD)/reports/cts_repair.txt
 BUMPS ?= $(BUILD)/reports/bumps.txt
 # IR activity: the workload on the gate netlist by default, or a VCD or SAIF and the netlist's instance in it
 WORKLOAD_VCD = $(CHECKS)/activity/workload.vcd
@@ -63,7 +62,6 @@ check-bist-netlist: check-netlist
 check-figures:
 	@mkdir -p $(CHECKS)
 	@DATABASE=$(CHECK_DATABASE) FLOORPLAN=$(BUILD)/2_floorplan.odb BREAK=$(CHECK_BREAK) \
-		HOLD_REPORT=$(if $(filter %final.odb,$(CHECK_DATABASE)),$(HOLD_REPORT)) \
 		$(OPENROAD) -exit -no_init tests/scripts/figures.tcl > $(CHECKS)/figures.log 2>&1; \
 		status=$$?; grep -v "^OpenROAD\|^Features\|^This program\|^Components" $(CHECKS)/figures.log; exit $$status
 

@@ -85,22 +85,12 @@ if {$share > $slvt_limit} {
     miss [format "SLVT share %.1f%% is above %.0f%%" [expr {100 * $share}] [expr {100 * $slvt_limit}]]
 }
 
-# hold buffers, as the clock tree stage counted them
-if {[info exists ::env(HOLD_REPORT)] && [file exists $::env(HOLD_REPORT)]} {
-    set file [open $::env(HOLD_REPORT)]
-    set text [read $file]
-    close $file
-    if {![regexp -line {^hold buffers: (\d+)$} $text -> hold_buffers]} {
-        puts "FAIL $::env(HOLD_REPORT) has no line 'hold buffers: N'"
-        exit 1
-    }
-    puts "hold buffers: $hold_buffers ($::env(HOLD_REPORT))"
-} elseif {[string match *final.odb $::env(DATABASE)]} {
-    puts "FAIL the final database has no hold-buffer report"
-    exit 1
-} else {
-    puts "hold buffers: none yet, $::env(DATABASE) is before the clock tree"
+# hold buffers: repair names each one holdN, in every stage
+set hold_buffers 0
+foreach inst [$block getInsts] {
+    if {[regexp {(^|/)hold\d+$} [$inst getName]]} { incr hold_buffers }
 }
+puts "hold buffers: $hold_buffers in [file tail $::env(DATABASE)]"
 
 if {$misses} {
     puts "figures: $misses missed"

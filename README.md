@@ -8,11 +8,11 @@ switched rail (VDD_SW) that the board turns off between touchdowns, while the re
 ring, the result buffer and the power sequencer stay on VDD. It is one flat block in
 ASAP7 at 800 MHz with 11 SRAM macros.
 
-![Placed layout](runs/placed.png)
+![Routed layout](runs/routed.png)
 
-Placed design, west to east (die 421.7 um by 86.9 um): always-on west block (red),
+Routed design, west to east (die 421.7 um by 87.5 um): always-on west block (red),
 recombiner, bank 0 (dark green), the six engines (orange) with the gatherer and solve
-control (blue), bank 1 (light green); macros in grey.
+control (blue), bank 1 (light green); macros in grey, hold and clock buffers in black.
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports and
 registers in [doc/interface.rst](doc/interface.rst), the integration notes in
@@ -21,51 +21,65 @@ registers in [doc/interface.rst](doc/interface.rst), the integration notes in
 
 ## Status
 
-The placement and function figures come from the run of `.ci/run` on a clean clone of
-commit 1705ece (`make place`, `signoff run signoff/rockwood.toml --only
-lock,design,bench,coverage,mutants`, `signoff run --early` and the placed-design check,
-all passing; run records `reset_gates.rst` and `bench_mutants_coverage.rst`). The clock
-tree and global route figures come from the first back-end pass
-(`clock_tree_global_route.rst`). Records are in [runs/](runs/README.rst).
+The design is not signed off. The figures below come from the first full pass, built
+from commit 5018265 in `build/rockwood` and judged by `signoff run
+signoff/rockwood.toml` in every mode (func, sleep, shift) and corner (SS, TT, FF), with
+the project's own scripts on the final netlist (`make own-checks`). The verdict was
+SIGNOFF FAIL with 24 checks passing and rtl, slack, clocks and electrical failing. The
+run record is [runs/first_full_pass.rst](runs/first_full_pass.rst), and every run is
+listed in [runs/](runs/README.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock | core_clk 1.25 ns, ring_clk 10 ns | as limited | all |
-| setup at SS, 5% OCV, 25 ps | slack >= 0 | +25.5 ps placed (ideal clocks); +0.8 ps at global route; routed: open | placement, global route |
-| hold at SS and FF, 10 ps | slack >= 0 | +21.8 ps SS and +10.0 ps FF at global route; routed: open | global route |
-| hold buffers | counted | 11,536 after global route | global route |
-| region interval, workload | at most 6,000 cycles | 5,337 (`bench_region_cycles`) | bench |
-| cells | about 50,000 (ceiling 100,000) | 61,511 at NUM_ENGINES = 6 | synthesis |
-| SLVT share | at most 35% | 27.3% synthesized, 26.7% placed | synthesis, placement |
-| utilization at the floorplan | 53% | 53.0% (core 417.4 x 82.6 um) | floorplan |
-| static IR drop, VDD and VDD_SW | 3% at 1.25 x peak (2.4% at the workload) | 0.35% and 0.51% at 1.25 x, an estimate with activity 0.2 on the placed design | power grid |
-| coverage | 90% lines and branches | 98.4% and 97.6% | signoff coverage |
-| mutants | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | signoff mutants |
-| scan chains | at most 2,000 flops | 8 chains, longest 1,811 | placement |
-| isolation simulation | no always-on flop or output unknown | pass on the placed netlist | own check |
-| four-state reset simulation | no control output unknown | pass on the placed netlist | own check |
-| memory BIST on the netlist | pass | pass on the placed netlist (31140b7) | own check |
-| DRC, LVS, routed timing, power | sign-off | not run yet | |
+| setup, func, SS / TT / FF | slack >= 0 | -34.5 ps (4 endpoints) / +218.1 ps / +332.1 ps | first full pass |
+| hold, func, SS / TT / FF | slack >= 0 | +13.6 ps / +6.3 ps / -0.3 ps (2 endpoints) | first full pass |
+| setup, sleep, SS / TT / FF | slack >= 0 | +13.6 ps / +221.1 ps / +333.3 ps | first full pass |
+| hold, sleep, SS / TT / FF | slack >= 0 | +18.0 ps / +16.6 ps / +8.8 ps | first full pass |
+| setup, shift, SS / TT / FF | slack >= 0 | +824.4 ps / +950.1 ps / +1,020.2 ps | first full pass |
+| hold, shift, SS / TT / FF | slack >= 0 | -80.1 ps / -67.3 ps / -58.9 ps (scan and reset ports) | first full pass |
+| slew, capacitance | Liberty limits | 431 pins over slew, 1 over capacitance (SS) | first full pass |
+| clock slew at TT | 60 ps | 162.3 ps, 143 of 11,867 clock pins over | first full pass |
+| DRC | no judged marker | 0 (deck on 78 of 387 windows); router markers 0 | first full pass |
+| LVS | pass | pass (metal traced to cell pins; the kit has no LVS deck) | first full pass |
+| static IR drop at the workload | 2.4% (3% at 1.25 x) | VSS 2.06%, VDD_SW 1.39%, VDD 0.28% | first full pass, sign-off |
+| IR drop, own check, 1.25 x workload | 3% | VDD_SW 1.71%, VDD 0.29%; VDD band at most 0.23% | first full pass, `make check-ir` |
+| power, workload at TT | reported | 58.7 mW (macros 49.3 mW, clock 5.7 mW) | first full pass |
+| cells | about 50,000 (ceiling 100,000) | 61,551 synthesized, 75,146 placed with taps, tree and hold buffers | first full pass |
+| hold buffers | counted | 9,317 (8,718 after the tree, 599 at global route) | first full pass |
+| SLVT share | at most 35% | 22.3% of cells | first full pass, `make check-figures` |
+| utilization at the floorplan | 53% | 53.2% (core 417.4 x 83.2 um); 58.1% routed | first full pass |
+| region interval, workload | at most 6,000 cycles | 5,337 (`bench_region_cycles`) | sign-off bench |
+| coverage | 90% lines and branches | 98.5% and 98.3% | sign-off coverage |
+| mutants | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | sign-off mutants |
+| scan chains | at most 2,000 flops | 8 chains, longest 1,811, shift simulation passes | `make check-scan` |
+| isolation simulation | no always-on flop or output unknown | pass on the final netlist | `make check-isolation` |
+| four-state reset simulation | no control output unknown | pass on the final netlist | `make check-xprop` |
+| memory BIST on the netlist | pass | pass on the final netlist | `make check-bist-netlist` |
 
-The design is not signed off. No full `signoff` run has been made yet, so there is no
-`signoff/pending` list. The known misses and open items are these:
+The RTL is frozen from the commit that adds this statement. Its last change is
+bc081bc. From now on an RTL change needs a reason from a report, a review or a failing
+test.
 
-- The first back-end pass has reached global route: clock tree with the macro clock pins
-  on the register tree, hold repair at SS and FF, and global route without overflow.
-  Detailed routing, GDS and the full `signoff` run in every mode and corner are open, so
-  no sign-off figure exists yet for routed timing, DRC, LVS, power or IR at the workload.
-  The global-route database came from a placement made just before the flow's first
-  commit, not from 1917fbc.
-- The setup margin at global route is +0.6 to +0.8 ps, on the gatherer's request path to
-  the bank 1 union-find (see `runs/placement.rst`). Detailed routing stopped at 80% of
-  its first pass after 61 minutes at four threads.
-- In shift mode the core_rst_n input delay (4 ns) and its 1.25 ns maximum delay
-  conflict (-3.3 ns); the constraints must be reconciled before the full sign-off run.
-- Cells are 61,511 against the planned 50,000, at the smallest engine count allowed. An
+What failed, and the work that follows, is listed in `signoff/pending` with its figure:
+
+- Setup and hold misses of a few picoseconds in func, hold at the scan and reset ports
+  in shift (the flow repairs hold in func, where these ports have no hold check), slew
+  on tie nets and scan-enable pins, and clock slew on leaf wires of gated branches that
+  end far from their buffer. They are to be repaired by an ECO stage on the routed
+  database: one tie cell a load, repair on extracted wires, buffering of long clock
+  wires, and the port hold in the same round. Its first run had not finished when these
+  figures were written.
+- The rtl check fails because synthesis recodes state machines and widens register
+  arrays, so that the check pairs registers wrongly. equiv and gatesim pass. A synthesis
+  with `memory -nowiden` and a zero start value ahead of `synth` passes the check on a
+  netlist-only database. It needs a new synthesis and so a new pass.
+- Cells are 61,551 against the planned 50,000, at the smallest engine count allowed. An
   engine is 4,842 cells against 4,200 planned, and the line maps and the gatherer are
   larger than planned (see the specification, Size).
-- The general mutant bar is met with no margin (26 of 30).
-- The RTL is not frozen yet.
+- The general mutant bar is met with no margin (26 of 30): the five survivors of the
+  official draw reach no output (see `runs/bench_mutants_coverage.rst`).
+- Detailed routing takes about three hours at eight threads, most of it in the first
+  three passes.
 
 ## Tools
 
@@ -89,9 +103,11 @@ cell and macro views. Nothing of it is copied into this repository.
 | command | does |
 |---|---|
 | `.ci/run` | what continuous integration runs: model, cases, unit benches, the bench through `signoff`, the flow through placement, `signoff --early` and the placed-design check |
-| `make check-bench` | `signoff run signoff/rockwood.toml --only lock,design,bench` |
+| `make check-bench` | `signoff run signoff/rockwood.toml --only lock,design,bench,coverage,mutants` |
 | `make place` | synthesis, scan swap, floorplan, power grid and placement into `build/rockwood` |
-| `make route finish gds` | clock tree, routing, the final database and GDS |
+| `make route eco finish gds` | clock tree, routing, the ECO repair on the routed database, the final database and GDS |
+| `make handoff` | Liberty, LEF, netlist, SPEF and SDC views, one session a corner |
+| `make own-checks` | the project's scripts on the final netlist: scan shift, four-state, isolation, BIST, figures, IR |
 | `make signoff` | rebuilds from a clean tree to GDS and runs every check of `signoff` and the project's own scripts |
 | `python3 model/gen_cases.py` | regenerates the bench cases in `tests/cases` from the reference model |
 
