@@ -4,12 +4,13 @@ KLAYOUT ?= klayout
 SESSIONS := $(foreach corner,slow typical fast,model_$(corner)) \
     $(foreach mode,func sleep shift,$(foreach corner,slow fast,$(mode)_$(corner)))
 
-.PHONY: cts groute droute route finish gds handoff
+.PHONY: cts groute droute route eco finish gds handoff
 .SECONDARY: $(SESSIONS:%=$(BUILD)/session_%.stamp)
 
 cts: $(BUILD)/4_cts.odb
 groute: $(BUILD)/5_1_groute.odb
 droute route: $(BUILD)/5_2_route.odb
+eco: $(BUILD)/5_3_eco.odb
 finish: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds $(BUILD)/final.odb
 handoff: $(SESSIONS:%=$(BUILD)/session_%.done) $(BUILD)/final.gds
@@ -29,7 +30,17 @@ $(BUILD)/5_2_route.stamp: flow/droute.tcl $(FLOW_TCL) $(BUILD)/5_1_groute.odb FO
 $(BUILD)/5_2_route.odb: $(BUILD)/5_2_route.stamp
 	$(call run_openroad,droute)
 
-$(BUILD)/6_final.stamp: flow/finish.tcl $(FLOW_TCL) $(BUILD)/5_2_route.odb FORCE
+$(BUILD)/5_2_route.spef.stamp: flow/extract.tcl $(FLOW_TCL) $(BUILD)/5_2_route.odb FORCE
+	$(stamp)
+$(BUILD)/5_2_route.spef: $(BUILD)/5_2_route.spef.stamp
+	$(call run_openroad,extract)
+
+$(BUILD)/5_3_eco.stamp: flow/eco.tcl $(FLOW_TCL) $(CONSTRAINTS) $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef FORCE
+	$(stamp)
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco.stamp
+	$(call run_openroad,eco)
+
+$(BUILD)/6_final.stamp: flow/finish.tcl $(FLOW_TCL) $(BUILD)/5_3_eco.odb FORCE
 	$(stamp)
 $(BUILD)/6_final.odb: $(BUILD)/6_final.stamp
 	$(call run_openroad,finish)

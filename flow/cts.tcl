@@ -89,6 +89,9 @@ foreach {iterm net} $hung {
     puts [format "%s on %s, %.1f um from its driver" [plain_name [$iterm getInst]]/[[$iterm getMTerm] getName] \
         [$chosen getName] [to_um $best]]
 }
+# leaf wires of gated branches whose flops spread out ran up to 140 um from their buffer, over the 60 ps
+# clock slew limit at TT on the routed design
+repair_clock_nets -max_wire_length 50
 puts "tree cells: [settle_new_cells]"
 
 # scan chains in order of their clock leaves, ends kept: neighbours on one leaf share their whole clock
@@ -170,6 +173,7 @@ puts [join $restitched \n]
 # port budgets now count from the tree
 set ::clock_tree_built 1
 read_constraints func
+time_port_hold
 estimate_parasitics -placement
 
 # analysis registers minus always-on registers, mean clock arrival in ps
@@ -220,7 +224,7 @@ set added 0
 foreach round {1 2} {
     estimate_parasitics -placement
     unset_case_analysis [get_ports {scan_en scan_mode}]
-    repair_design
+    repair_design -slew_margin 10 -cap_margin 10
     set_case_analysis 0 [get_ports {scan_en scan_mode}]
     set count [llength [$block getInsts]]
     repair_timing -setup -skip_gate_cloning -verbose

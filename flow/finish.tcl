@@ -3,7 +3,7 @@ source flow/procs.tcl
 set build $::env(BUILD)
 set_thread_count $threads
 
-read_db $build/5_2_route.odb
+read_db $build/5_3_eco.odb
 read_power_intent
 set block [ord::get_db_block]
 

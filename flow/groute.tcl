@@ -16,6 +16,7 @@ set block [ord::get_db_block]
 source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_constraints func
+time_port_hold
 
 # signals on M2 to M7, the tree on M4 to M7 as it was estimated; M8 and M9 carry only the mesh.
 # every cell pin is reached from M2, so M2 keeps half its tracks for the router's pin access and M3 a
@@ -36,7 +37,8 @@ set added 0
 foreach round {1 2} {
     estimate_parasitics -global_routing
     unset_case_analysis [get_ports {scan_en scan_mode}]
-    repair_design
+    # extracted wires came out heavier than this estimate: 431 pins over slew on the first route
+    repair_design -slew_margin 10 -cap_margin 10
     set_case_analysis 0 [get_ports {scan_en scan_mode}]
     set count [llength [$block getInsts]]
     repair_timing -setup -skip_gate_cloning -verbose

@@ -73,6 +73,11 @@ if {[dict size $groups]} {
 }
 remove_idle_ties
 
+# synthesis leaves one tie cell a module, which reached up to 97 pins across 40 um: each load gets its own
+foreach port [list TIELOx1_ASAP7_75t_[flavour_tag [lindex $flavours 0]]/L TIEHIx1_ASAP7_75t_[flavour_tag [lindex $flavours 0]]/H] {
+    repair_tie_fanout -separation 1 $port
+}
+
 # scan_en and scan_mode reach thousands of pins, and repair buffers them only while no case analysis holds them
 unset_case_analysis [get_ports {scan_en scan_mode}]
 estimate_parasitics -placement

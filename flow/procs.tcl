@@ -118,6 +118,11 @@ proc driver_of {net} {
     return NULL
 }
 
+# logic cells, tie cells among them, as against fill, taps and macros
+proc is_logic {inst} {
+    return [expr {[[$inst getMaster] getType] in {CORE CORE_TIEHIGH CORE_TIELOW}}]
+}
+
 proc is_tie {inst} {
     return [string match TIE* [[$inst getMaster] getName]]
 }
@@ -302,7 +307,7 @@ proc settle_new_cells {} {
     set top [top_supply]
     set added 0
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[supply_of $inst] ne "" || [[$inst getMaster] getType] ne "CORE"} continue
+        if {[supply_of $inst] ne "" || ![is_logic $inst]} continue
         set supply [supply_of_new $inst]
         set_supply $inst $supply
         incr added
@@ -331,7 +336,7 @@ proc connect_supplies {} {
         set supply [supply_of $inst]
         if {$supply eq ""} {
             set supply [expr {[inside_fence $inst] ne "" ? [top_supply] : [lindex [switched_supplies] 0]}]
-            if {[[$inst getMaster] getType] eq "CORE"} { set supply [supply_of_new $inst] }
+            if {[is_logic $inst]} { set supply [supply_of_new $inst] }
             set_supply $inst $supply
         }
         set power [$block findNet $supply]
@@ -350,7 +355,7 @@ proc connect_supplies {} {
 proc check_supplies {{legal 1}} {
     set faults {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {$legal && [[$inst getMaster] getType] eq "CORE" && [$inst isPlaced]} {
+        if {$legal && [is_logic $inst] && [$inst isPlaced]} {
             set expected [expr {[inside_fence $inst] ne "" ? [top_supply] : [lindex [switched_supplies] 0]}]
             if {$expected ne [supply_of $inst]} {
                 lappend faults "[plain_name $inst] of [supply_of $inst] stands on rows of $expected"
@@ -429,6 +434,21 @@ proc remove_idle_ties {} {
         if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] == 1} {
             odb::dbInst_destroy $inst
             if {$net ne "NULL"} { odb::dbNet_destroy $net }
+        }
+    }
+}
+
+# shift times the scan and reset ports against their budget with a minimum of zero, while func exempts them
+# from hold. Repair lifts the exemption, so that its rounds also mend shift-mode hold at those ports.
+proc time_port_hold {} {
+    unset_path_exceptions -hold -from [get_ports core_rst_n] -to [get_pins u_core_reset/u_sync/u_stage1/D]
+    unset_path_exceptions -hold -from [get_ports ring_rst_n] -to [get_pins u_ring_reset/u_sync/u_stage1/D]
+    set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports core_rst_n]
+    set_input_delay {*}[at_mean_arrival ring_clk] -min 0 [get_ports ring_rst_n]
+    foreach {supply clock chains} $::scan_chains {
+        foreach chain $chains {
+            unset_path_exceptions -hold -from [get_ports scan_in\[$chain\]]
+            set_input_delay {*}[at_mean_arrival $clock] -min 0 [get_ports scan_in\[$chain\]]
         }
     }
 }

@@ -12,6 +12,15 @@ read_liberty -overwrite -setattr liberty_cell -lib {*}$cell_libs {*}[kit_macro_l
 read_slang --keep-hierarchy --ignore-assertions --top $design {*}$::env(RTL_FILES)
 hierarchy -check -top $design
 
+# register arrays become plain flops before synth, whose memory_share would merge neighbouring words into
+# wide ones and so rename every element after the first (held, path_a, words)
+yosys proc
+memory -nowiden
+
+# a zero start value stops opt_dff from turning a flop whose next state is a constant 1 into a tie cell, which
+# the rtl check cannot match; it also keeps fsm from recoding state registers. dropped again after dfflibmap
+setundef -init -zero
+
 synth -top $design -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt_clean -purge
 
@@ -45,6 +54,7 @@ simplemap
 set dont_use_args [concat {*}[lmap cell $dont_use { list -dont_use $cell }]]
 set seq_lib [lsearch -inline -glob $cell_libs *SEQ_[lindex $flavours 0]_*]
 dfflibmap -liberty $seq_lib {*}$dont_use_args
+setattr -unset init
 opt
 
 set constraints [open $build/abc.constr w]

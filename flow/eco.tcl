@@ -1,0 +1,133 @@
+source flow/settings.tcl
+source flow/procs.tcl
+set build $::env(BUILD)
+# the stage ends in a detailed route, which repeats exactly only at a fixed thread count
+set route_threads 8
+set_thread_count $route_threads
+
+suppress_message STA 1212
+define_corners slow fast
+read_db $build/5_2_route.odb
+foreach {corner kit_corner} {slow SS fast FF} {
+    foreach lib [concat [kit_cell_libs $kit_corner] [kit_macro_libs]] {
+        read_liberty -corner $corner $lib
+    }
+}
+read_power_intent
+set block [ord::get_db_block]
+source $platform/setRC.tcl
+lassign $routing_layers bottom_layer top_layer
+set_routing_layers -signal $bottom_layer-$top_layer -clock M4-$top_layer
+set_dont_use $dont_use
+set ::clock_tree_built 1
+read_constraints func
+time_port_hold
+
+# parasitics of the routed wires, one set of rules for both corners
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/5_2_route.spef
+}
+
+proc report_state {title} {
+    set report $::build/reports/eco.txt
+    set out [open $report a]
+    puts $out "== $title"
+    close $out
+    report_worst_slack -max >> $report
+    report_tns -max >> $report
+    report_worst_slack -min >> $report
+    report_tns -min >> $report
+    foreach corner {slow fast} {
+        report_checks -path_delay max -scenes $corner -group_path_count 3 -format end >> $report
+        report_checks -path_delay min -scenes $corner -group_path_count 3 -format end >> $report
+    }
+    report_check_types -max_slew -max_capacitance -violators >> $report
+}
+file delete $build/reports/eco.txt
+report_state "routed, before the ECO"
+
+# a clean route passes through unchanged, since any edit costs a detailed route of the whole block
+utl::redirectStringBegin
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+set text [utl::redirectStringEnd]
+set misses [llength [regexp -all -inline -line {worst slack (?:max|min) -|VIOLATED} $text]]
+if {!$misses} {
+    set out [open $build/reports/eco.txt a]
+    puts $out "no miss on the routed design: the ECO changes nothing"
+    close $out
+    save_stage 5_3_eco
+    exit
+}
+
+# each net's pins and their places, to find the nets whose wires the edits spoil
+proc net_pins {} {
+    set pins {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            list [$inst getName] [[$iterm getMTerm] getName] {*}[$inst getLocation] [$inst getOrient]
+        }]]
+    }
+    return $pins
+}
+set pins_before [net_pins]
+set cells_before [llength [$block getInsts]]
+
+remove_fillers
+global_route -start_incremental
+
+# a synthesis tie cell served up to 97 pins of a module across 40 um, so each load gets its own
+foreach port [list TIELOx1_ASAP7_75t_[flavour_tag [lindex $flavours 0]]/L TIEHIx1_ASAP7_75t_[flavour_tag [lindex $flavours 0]]/H] {
+    repair_tie_fanout -separation 1 $port
+}
+
+# slew and capacitance against the extracted wires, with a margin, the scan trees included as after the tree
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+# leaf wires of some gated branches ran up to 140 um from their buffer, over the 60 ps clock slew limit at TT
+repair_clock_nets -max_wire_length 40
+
+repair_timing -setup -skip_gate_cloning -verbose
+
+repair_timing -hold -hold_margin 10 -verbose
+
+set added [settle_new_cells]
+detailed_placement
+check_placement
+
+# wires of nets whose pins were added, removed or moved go, and those nets are routed again
+set pins_after [net_pins]
+set rerouted 0
+dict for {name pins} $pins_after {
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+    }
+}
+global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
+
+# decap and fill again before the router, as in the first route
+set fillers {}
+foreach flavour $flavours {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fillers ${cell}_ASAP7_75t_[flavour_tag $flavour]
+    }
+}
+filler_placement $fillers
+puts "supply connections: [connect_supplies]"
+check_supplies
+
+detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+save_stage 5_3_eco
+check_antennas -report_file $build/reports/eco_antennas.txt
+
+set out [open $build/reports/eco.txt a]
+puts $out "cells added: [expr {[llength [$block getInsts]] - $cells_before}] (fill included), new cells given a supply: $added, nets rerouted: $rerouted"
+close $out
