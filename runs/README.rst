@@ -68,3 +68,13 @@ beside this file give the cause and the fix.
      - 0
      - 34,713 (core), 11,041 cells
      - ``first_full_pass.rst``
+   * - second pass, flow fixes
+     - 4ef75b4
+     - global route
+     - +0.003
+     - 0
+     - +0.025 (SS), +0.010 (FF)
+     - none
+     -
+     - 34,487 (core)
+     - ``second_pass_flow.rst``

@@ -63,16 +63,23 @@ test.
 What failed, and the work that follows, is listed in `signoff/pending` with its figure:
 
 - Setup and hold misses of a few picoseconds in func, hold at the scan and reset ports
-  in shift (the flow repairs hold in func, where these ports have no hold check), slew
-  on tie nets and scan-enable pins, and clock slew on leaf wires of gated branches that
-  end far from their buffer. They are to be repaired by an ECO stage on the routed
-  database: one tie cell a load, repair on extracted wires, buffering of long clock
-  wires, and the port hold in the same round. Its first run had not finished when these
-  figures were written.
-- The rtl check fails because synthesis recodes state machines and widens register
-  arrays, so that the check pairs registers wrongly. equiv and gatesim pass. A synthesis
-  with `memory -nowiden` and a zero start value ahead of `synth` passes the check on a
-  netlist-only database. It needs a new synthesis and so a new pass.
+  in shift (the flow repaired hold in func only, where these ports have no hold check),
+  slew on tie nets and scan-enable pins, and clock slew on leaf wires of gated branches
+  that end far from their buffer. The flow now mends each in its own stage (one tie cell
+  a load, repair margins, long clock wires buffered, port hold in the repair rounds), and
+  `flow/eco.tcl` repairs what is left on the routed database. The second pass
+  ([runs/second_pass_flow.rst](runs/second_pass_flow.rst), commit 4ef75b4) has run with
+  these fixes to global route: setup +2.7 ps, hold +24.8 ps (SS) and +10.0 ps (FF), no
+  slew or capacitance miss. Its detailed route and sign-off are the next run. An ECO on the first
+  pass's routed database was stopped, because its detailed route reworked the whole
+  block at the pace of a first route.
+- The rtl check failed because synthesis recoded state machines and widened register
+  arrays, so that the check paired registers wrongly (equiv and gatesim passed).
+  Synthesis now keeps register arrays word by word and gives flops a zero start value
+  until they are mapped, and the check passes on the second pass's placed netlist.
+- On that netlist the four-state simulation (`make check-xprop`) fails: scan outputs,
+  fail_ready and result_valid turn unknown after the analysis domain is released. The
+  cause is open.
 - Cells are 61,551 against the planned 50,000, at the smallest engine count allowed. An
   engine is 4,842 cells against 4,200 planned, and the line maps and the gatherer are
   larger than planned (see the specification, Size).
