@@ -69,9 +69,13 @@ netlist: scan_out[0] to [5], fail_ready and result_valid turn unknown about 2.26
 into the run, after the analysis domain is released, and many of the gatherer's nets
 turn unknown first, at 2.25 us. In this netlist ``group_fill[0]`` and ``group_size[0]``
 of the gatherer are plain flops (``$_DFF_P_``), while the first pass had them as
-synchronously reset ones, so their reset no longer reaches D through the AND gate that
-the flow puts last, and an unknown old value can survive it. That is the likely cause,
-not yet confirmed, so the synthesis change stands with a listed miss.
+synchronously reset ones: with ``memory -nowiden`` ahead of ``synth``, memory_share folds
+the reset of word 0 into the write port. A third synthesis ran the coarse steps of
+``synth`` by hand without memory_share. It gave every word its reset flop, passed the
+rtl check on a netlist-only database (63,936 cells) and placed at +46.6 ps, but the
+four-state simulation on its placed netlist still failed the same way (scan_out[0] to
+[6], result_valid and fail_ready unknown from 2.26 us). So word 0 is not the cause, the
+cause is open, and that synthesis was not kept.
 
 ECO on the first pass
 ---------------------

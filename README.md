@@ -79,7 +79,7 @@ What failed, and the work that follows, is listed in `signoff/pending` with its 
   until they are mapped, and the check passes on the second pass's placed netlist.
 - On that netlist the four-state simulation (`make check-xprop`) fails: scan outputs,
   fail_ready and result_valid turn unknown after the analysis domain is released. The
-  cause is open.
+  cause is open (see the run record).
 - Cells are 61,551 against the planned 50,000, at the smallest engine count allowed. An
   engine is 4,842 cells against 4,200 planned, and the line maps and the gatherer are
   larger than planned (see the specification, Size).
