@@ -87,8 +87,13 @@ check-bench:
 check-early: $(BUILD)/3_place.odb
 	$(SIGNOFF) run signoff/rockwood.toml --early $(BUILD)/3_place.odb --out build/signoff-early
 
-signoff: gds own-checks
-	$(SIGNOFF) run signoff/rockwood.toml
+# The full sign-off run: every own check (all of them, even after one fails) and then signoff,
+# whose --record writes runs/signoff.csv. It fails if any of them fails.
+SIGNOFF_ARGS ?= -j 10 --record
+signoff: gds
+	status=0; $(MAKE) -k own-checks || status=1; \
+	$(SIGNOFF) run signoff/rockwood.toml $(SIGNOFF_ARGS) || status=1; \
+	exit $$status
 
 include flow/backend.mk
 include tests/checks.mk
