@@ -2,9 +2,8 @@ Rockwood interface
 ==================
 
 Rockwood receives fail records on the north edge, sends repair results on the south edge
-and is controlled through the register ring on the west edge. This document gives what is
-seen at the ports and in the ring registers, fully enough to verify the block from it.
-The algorithm behind the results is in the specification.
+and is controlled through the register ring on the west edge. The algorithm that produces
+the results is described in the Rockwood specification.
 
 Ports
 -----
@@ -23,7 +22,7 @@ Ports
      - 1
      -
      - west
-     - core clock, 1.25 ns
+     - core clock
    * - core_rst_n
      - in
      - 1
@@ -35,7 +34,7 @@ Ports
      - 1
      -
      - west
-     - ring clock, 10 ns, asynchronous to core_clk
+     - ring clock, asynchronous to core_clk
    * - ring_rst_n
      - in
      - 1
@@ -59,7 +58,7 @@ Ports
      - 1
      - core_clk
      - north
-     - a record is accepted in a cycle with fail_valid and fail_ready
+     - a record is accepted in a cycle with fail_valid and fail_ready high
    * - result_valid
      - out
      - 1
@@ -101,7 +100,7 @@ Ports
      - 1
      - core_clk
      - west
-     - asks the board to switch VDD_SW on
+     - requests the board to switch VDD_SW on
    * - scan_en
      - in
      - 1
@@ -119,24 +118,30 @@ Ports
      - 8 each
      - shift
      - west
-     - scan chains: 0 to 5 analysis domain, 6 always-on core_clk, 7 ring_clk
+     - scan chains 0 to 5 (analysis domain), 6 (always-on, core_clk) and 7 (ring_clk)
 
 Fail link
 ---------
 
 The sender offers at most one record every two cycles and never repeats a cell within a
-region. A region without fails is not sent. Rockwood may hold fail_ready low at any time.
-fail_ready is low while core_rst_n is asserted, while the analysis domain is off or in
-reset, while the collecting bank is being cleared, while no bank is free to collect,
-during memory BIST, and, in the DRAIN state, for a record that would start a new region.
+region. A region without fails is not sent. Every record of a region is accepted up to
+and including last, whatever the outcome of the region.
+
+Rockwood may hold fail_ready low at any time. It is low in these cases:
+
+* while core_rst_n is asserted
+* while the analysis domain is off or in reset
+* while the collecting bank is being cleared, or no bank is free to collect
+* during memory BIST
+* in the DRAIN state, for a record that would start a new region
 
 Result link
 -----------
 
-Each region gives one result of five 64-bit words, sent in order as five valid and ready
-transfers. result_valid stays high with the same word until result_ready is seen. Results
-are sent in the order in which their regions were accepted. result_valid is low while
-core_rst_n is asserted.
+Each region gives one result of five 64-bit words, which are sent in order as five
+valid and ready transfers. result_valid stays high with the same word until result_ready
+is seen. Results are sent in the order in which their regions were accepted.
+result_valid is low while core_rst_n is asserted.
 
 .. list-table:: Word 0, header
    :header-rows: 1
@@ -146,7 +151,7 @@ core_rst_n is asserted.
    * - 4:0
      - region tag
    * - 7:5
-     - status: 0 repaired, 1 irreparable, 2 host, 3 lost
+     - status
    * - 8
      - first result sent after core_rst_n
    * - 15:12
@@ -163,6 +168,28 @@ core_rst_n is asserted.
    * - other bits
      - zero
 
+.. list-table:: Status
+   :header-rows: 1
+
+   * - Code
+     - Status
+     - Meaning
+   * - 0
+     - repaired
+     - words 1 to 4 hold the repair
+   * - 1
+     - irreparable
+     - no repair within Rs and Cs exists
+   * - 2
+     - host
+     - the region is left to host software
+   * - 3
+     - lost
+     - the region was lost to a power loss or an abort
+
+The status and the repair follow the rules of the Rockwood specification, section Region
+flow.
+
 .. list-table:: Words 1 to 4
    :header-rows: 1
 
@@ -177,19 +204,24 @@ core_rst_n is asserted.
    * - 4
      - columns 4 to 7
 
-Rows and columns are listed in the order of their line IDs, which is the order in which
-each line first appeared in an accepted, not dropped, record of the region. Unused fields
-are zero. For an irreparable, host or lost result, words 1 to 4, the used counts and, for
-a lost result, the solve cycles are zero. Rs and Cs of a lost result are zero.
+Rows and columns are listed in the order of their line IDs. This is the order in which
+each line first appeared in an accepted record of the region that was not dropped. Unused
+fields are zero. For an irreparable, host or lost result, words 1 to 4 and the used
+counts are zero. A lost result also has zero solve cycles, Rs and Cs.
+
+While result_ready is low, finished results wait in the two-entry result buffer. A solved
+region whose entry cannot be written holds its bank, and the other bank collects one more
+region. The region after that waits with fail_ready low, so four regions can be taken
+while the host holds result_ready low. No result is lost or reordered.
 
 Register ring
 -------------
 
 The ring is serial, one bit a ring_clk cycle. A frame is 45 consecutive cycles with
-ring_in_frame high, followed by at least two cycles low. Fields are sent LSB first in
-this order:
+ring_in_frame high, followed by at least two cycles low. Fields are sent LSB first in the
+order below.
 
-.. list-table::
+.. list-table:: Frame
    :header-rows: 1
 
    * - Bits of the frame
@@ -205,7 +237,7 @@ this order:
      - register address
      - host
    * - 11 to 42
-     - data: write data in, read data of the previous access out
+     - data (write data in, read data of the previous access out)
      - host, replaced by the addressed site
    * - 43
      - accepted
@@ -214,16 +246,18 @@ this order:
      - error of the previous access
      - addressed site
 
-Every site delays ring data and frame by exactly one ring_clk cycle and subtracts one from
-the hop field. The site that receives a hop of zero is addressed (it passes on 15), so a
-host reaches the k-th site after it with hop k. At the addressed site the data field
-leaves with the read data of that site's previous access, whatever it was, and bit 43 is
-1 if this frame's command was taken. A command is not taken while the previous one is
-still crossing to core_clk. The frame then leaves with its own data field and bit 44
-unchanged and bit 43 clear, and the host repeats it. The read data of a read
-command is returned by the next frame to the same site, and a write returns zero there. Bit 44 is 1 when the previous
-command was lost to a core reset (see Resets). Sites that are not addressed pass bits 11
-to 44 unchanged.
+Every site delays ring data and frame by one ring_clk cycle and subtracts one from the
+hop field. The site that receives a hop of zero is addressed and passes on 15. A frame
+sent with hop 0 therefore addresses the first site after the host, and hop k the site k
+places further on. Sites that are not addressed pass bits 11 to 44 unchanged.
+
+The addressed site takes the command unless its previous command is still crossing to
+core_clk. When the command is taken, the data field leaves with the read data of that
+site's previous access, bit 43 is set, and bit 44 shows whether the previous command was
+lost to a core reset (see Resets). The read data of a read command is therefore returned by
+the next frame to the same site, and a write returns zero there. When the command is not
+taken, the frame leaves with its own data field and bit 44 unchanged and bit 43 clear,
+and the host repeats it.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -232,93 +266,181 @@ to 44 unchanged.
      - Name
      - Access
      - Reset
-     - Fields
    * - 0x00
      - ID
      - read
      - 0x524B0001
-     - identification
    * - 0x01
      - SPARES
      - read, write
      - 0x88
-     - [3:0] Rs, [7:4] Cs; a value above 8 is stored as 8
    * - 0x02
      - POWER
      - read, write
-     - 0
-     - write [1:0]: 1 power up, 2 power down, 3 power down with abort; write [8] = 1
-       clears the error bit; read [3:0] sequencer state, [4] power_request,
-       [5] synchronized power_good, [6] error, [7] waiting for power_good low
+     - 0x87
    * - 0x03
      - STATUS
      - read
-     - 0
-     - [0] region open, [1] fail_ready, [3:2] pending regions, [5:4] result entries
-       held, [6] first-result flag still to be sent, [7] analysis domain idle
+     - 0xC0
    * - 0x04
      - BIST
      - read, write
      - 0
-     - write [0] = 1 starts BIST; read [0] busy, [1] done, [2] pass, [3] the last start
-       was rejected
    * - 0x05
      - BIST_FAIL
      - read
      - 0
-     - one bit a macro, in the order row map 0, column map 0, row map 1, column map 1,
-       fault list 0, fault list 1, row nodes 0, column nodes 0, row nodes 1, column
-       nodes 1, recombiner
    * - 0x06
      - COUNTS
      - read
      - 0
-     - [15:0] results sent, [31:16] lost regions, each wrapping at 16 bits
 
-Other addresses read as zero and ignore writes. The sequencer state codes are given in
-the specification. A BIST start is taken only in RUN with no pending region and no
-region open, and no new region is accepted from the start until BIST ends. Both banks clear their maps after
-BIST, because BIST overwrites them.
+Other addresses read as zero and ignore writes. POWER and STATUS show live values, and
+their reset values assume power_good low. After core_rst_n the sequencer is in WAIT_LOW,
+and POWER reads 0 once the synchronized power_good is low and the sequencer has moved to
+OFF. STATUS reads bit 7 set while the
+analysis domain is off, and bit 6 set until the first result after the reset has been
+written to the result buffer.
 
-Cases
------
+.. list-table:: SPARES
+   :header-rows: 1
 
-Normal region
-~~~~~~~~~~~~~
+   * - Bits
+     - Field
+   * - 3:0
+     - Rs, a written value above 8 is stored as 8
+   * - 7:4
+     - Cs, a written value above 8 is stored as 8
 
-A region of fails that the spares can cover gives status 0 with the fewest spares
-(rows plus columns) and, among equal totals, the fewest rows. Must-repair lines (a row
-with more fails than Cs, a column with more than Rs) are always among the lines
-reported, and a fail on a line that is already must-repair changes nothing else.
+.. list-table:: POWER
+   :header-rows: 1
 
-Irreparable and host
-~~~~~~~~~~~~~~~~~~~~
+   * - Bits
+     - Access
+     - Field
+   * - 1:0
+     - write
+     - command (0 none, 1 power up, 2 power down, 3 power down with abort)
+   * - 8
+     - write
+     - 1 clears the error bit
+   * - 3:0
+     - read
+     - sequencer state code
+   * - 4
+     - read
+     - power_request
+   * - 5
+     - read
+     - synchronized power_good
+   * - 6
+     - read
+     - error, set when power_good falls while the domain is powered
+   * - 7
+     - read
+     - waiting for power_good low (WAIT_LOW)
 
-A region that no choice within Rs and Cs covers gives status 1. A region that has a group
-of more than 24 connected faults, or a ninth line in one map set, gives status 2, for the
-host software to solve. In both cases every record is still accepted up to last.
+.. list-table:: STATUS
+   :header-rows: 1
 
-Backpressure
-~~~~~~~~~~~~
+   * - Bits
+     - Field
+   * - 0
+     - region open
+   * - 1
+     - fail_ready
+   * - 3:2
+     - pending regions
+   * - 5:4
+     - result entries held
+   * - 6
+     - the next result written to the buffer is flagged as the first after core_rst_n
+   * - 7
+     - analysis domain idle
 
-While result_ready is low, finished results wait in the two-entry buffer. A solved region
-whose entry cannot be written holds its bank, and the other bank collects one more region.
-The region after that waits with fail_ready low, so four regions can be taken while the
-host holds result_ready low. Nothing is lost or reordered.
+.. list-table:: BIST
+   :header-rows: 1
+
+   * - Bits
+     - Access
+     - Field
+   * - 0
+     - write
+     - 1 starts BIST
+   * - 0
+     - read
+     - busy
+   * - 1
+     - read
+     - done
+   * - 2
+     - read
+     - pass (done, with no failing macro)
+   * - 3
+     - read
+     - the last start was rejected
+
+.. list-table:: BIST_FAIL
+   :header-rows: 1
+
+   * - Bit
+     - Macro
+   * - 0
+     - row map, bank 0
+   * - 1
+     - column map, bank 0
+   * - 2
+     - row map, bank 1
+   * - 3
+     - column map, bank 1
+   * - 4
+     - fault list, bank 0
+   * - 5
+     - fault list, bank 1
+   * - 6
+     - row nodes, bank 0
+   * - 7
+     - column nodes, bank 0
+   * - 8
+     - row nodes, bank 1
+   * - 9
+     - column nodes, bank 1
+   * - 10
+     - recombiner
+
+.. list-table:: COUNTS
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:0
+     - results sent, wrapping at 16 bits
+   * - 31:16
+     - lost regions, wrapping at 16 bits
+
+The sequencer state codes are given in the Rockwood specification, section Clocks,
+resets and power.
+
+A BIST start is taken only in RUN with no pending region and no region open. It is
+rejected in any other case, and while BIST is running. No new region is accepted from
+the start until BIST ends. Both banks clear their maps after BIST, because BIST
+overwrites them. BIST_FAIL is cleared when BIST starts.
 
 Power sequence
-~~~~~~~~~~~~~~
+--------------
 
-A power-up command in OFF raises power_request. When power_good is seen high (two
-core_clk cycles of synchronizer), the domain runs in reset for 16 cycles with its outputs
-clamped, the clamps are released, and two cycles later the reset. fail_ready can rise one
-cycle after that, once the collecting bank is cleared. A power-down command stops new
-regions, waits until every pending region's result has entered the result buffer,
-clamps and resets the domain, gates its clock and lowers power_request. A region that is
-already open is collected to its last record first. A power-down or abort command in
-REQUEST withdraws the request. Commands in RESET and RELEASE are ignored, and an abort is
-taken in RUN and DRAIN. The sequencer then
-waits for power_good low before it takes another power-up command.
+A power-up command in OFF raises power_request. When the synchronized power_good is seen
+high, the analysis domain is clocked and held in reset with its outputs clamped. The
+clamps are then released, and the reset after them. fail_ready rises once the collecting
+bank has been cleared. The states, their cycle counts and the commands that each state
+takes are given in the Rockwood specification, section Clocks, resets and power.
+
+A power-down command stops new regions, and a region that is already open is collected
+to its last record. The sequencer waits until the result of every pending region has
+entered the result buffer, then clamps and resets the domain, gates its clock and lowers
+power_request. An abort does the same without waiting, and every pending region gives a
+lost result. After either command, the sequencer waits for power_good to go low before
+it takes another power-up command.
 
 .. list-table:: power_good lost
    :header-rows: 1
@@ -327,43 +449,44 @@ waits for power_good low before it takes another power-up command.
      - Outcome
    * - OFF, WAIT_LOW
      - nothing
-   * - REQUEST before power_good was seen high
+   * - REQUEST
      - nothing, the sequencer keeps waiting
-   * - REQUEST after it was seen high, RESET, RELEASE
-     - clamps and reset at once, error bit set, WAIT_LOW; no region can be pending
+   * - RESET, RELEASE
+     - clamps and reset at once, error bit set, WAIT_LOW (no region can be pending)
    * - RUN, DRAIN, DOWN
-     - clamps and reset at once, error bit set, WAIT_LOW; every pending region gives a
-       lost result, and a result entry being written is discarded
+     - clamps and reset at once, error bit set, WAIT_LOW, a lost result for every
+       pending region, and a result entry being written is discarded
 
-After a loss the region-open bit keeps its value. If it is set when the domain is running
-again, the records of the interrupted region up to and including its last are accepted
-and dropped, and they give no further result. While lost results wait for the buffer, no
-new region is accepted.
+The region-open bit keeps its value through a loss. If it is set when the domain is
+running again, the remaining records of the interrupted region, up to and including its
+last, are accepted and dropped and give no further result. While lost results wait for
+the buffer, no new region is accepted.
 
 Resets
-~~~~~~
+------
 
 core_rst_n alone resets the always-on core_clk logic, the result buffer, the pending tags
-and the analysis domain, and the sequencer goes to WAIT_LOW with power_request low.
-Results held in the buffer are lost with it. The fail-capture block is reset by the same
-pin, so both sides restart at a region boundary, and the first result sent afterwards has
-header bit 8 set. If a ring command was crossing when core_rst_n was asserted, it is not
-executed after the reset, and the next frame to the site returns bit 44 set. The bit is
-also set when the command had executed but the reset came before the ring side saw its
-acknowledge, so a host repeats such a command only where a repeat is harmless.
+and the analysis domain. The sequencer goes to WAIT_LOW with power_request low. Results
+held in the buffer are lost. The fail-capture block is reset by the same pin, so both
+sides restart at a region boundary, and the first result sent afterwards has header bit
+8 set. If a ring command was crossing when core_rst_n was asserted, it is not executed
+after the reset, and the next frame to the site returns bit 44 set. The bit is also set
+when the command had executed but the reset came before the ring side saw its
+acknowledge. A host should therefore repeat such a command only where a repeat is
+harmless.
 
-ring_rst_n alone resets the ring node. A frame in flight is cut and ring_out_frame is low
-while the reset is asserted. After the reset the site takes no new command until the
+ring_rst_n alone resets the ring node. A frame in flight is cut, and ring_out_frame is
+low while the reset is asserted. After the reset the site takes no new command until the
 acknowledge of an earlier one has fallen. Registers on the core side keep their values.
 
 In the first cycle after core_rst_n is released, a record offered with fail_valid may be
 held off by fail_ready low and is accepted later. The ring node leaves reset on the third
-ring_clk edge after ring_rst_n rises, when its synchronizer has released it. A frame whose
-first bit arrives before that edge is dropped whole, and the host sees no frame return
-and repeats it. A frame that starts on or after that edge is handled normally.
+ring_clk edge after ring_rst_n rises, when its synchronizer has released it. A frame
+whose first bit arrives before that edge is dropped whole, and the host sees no frame
+return and repeats it. A frame that starts on or after that edge is handled normally.
 
-Meeting on one resource
-~~~~~~~~~~~~~~~~~~~~~~~
+Concurrent requests
+-------------------
 
 .. list-table::
    :header-rows: 1
@@ -373,14 +496,14 @@ Meeting on one resource
      - Outcome
    * - map set
      - two records of one region on the same set
-     - processed in acceptance order, the second sees the first's update
+     - processed in acceptance order, and the second sees the update of the first
    * - union-find node
      - a find read and a write of the same node in consecutive cycles
      - the read sees the new value through the bypass
    * - fault-list word
      - the copy, the group records and the engine loads
-     - one access a cycle, in the gatherer's order; a word is read only after the write
-       that fills it
+     - one access a cycle in the order of the gatherer, and a word is read only after
+       the write that fills it
    * - result buffer entry
      - a lost result and a new result of the analysis domain
      - the lost result goes first
@@ -395,4 +518,4 @@ Meeting on one resource
      - the record takes the value held in the cycle it is accepted
    * - POWER command
      - a power-down and a power loss
-     - the loss wins; the command is ignored if it arrives in WAIT_LOW
+     - the loss wins, and a command that arrives in WAIT_LOW is ignored

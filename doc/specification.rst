@@ -11,12 +11,12 @@ while the always-on logic on VDD keeps the ring, the results and the power seque
 alive.
 
 The block is one flat level, ``rockwood``, in ASAP7 at 800 MHz, with about 50,000
-standard cells and 11 SRAM macros. The algorithms for the must-repair rule, the short
-line IDs, the parent and child classification and the exhaustive search follow "A BIRA
-for Memories With an Optimal Repair Rate Using Spare Memories for Area Reduction",
-sections IV and V. Ports, ring registers and result words are specified in the interface
-specification. The reference model (``model/rockwood_model.py``) implements this
-document exactly and gives the bench its expected results.
+standard cells and 11 SRAM macros. The must-repair rule, the short line IDs, the parent
+and child classification and the exhaustive search follow "A BIRA for Memories With an
+Optimal Repair Rate Using Spare Memories for Area Reduction", sections IV and V. Ports,
+ring registers and result words are specified in the Rockwood interface. The reference
+model (``model/rockwood_model.py``) follows this specification and gives the testbench
+its expected results.
 
 Structure
 ---------
@@ -83,7 +83,7 @@ Structure
    * - VDD
      - register_ring, ring_registers
      - 1
-     - ring node, register file, four-phase handshake between ring_clk and core_clk
+     - ring node, ring registers, four-phase handshake between ring_clk and core_clk
      -
    * - VDD
      - power_sequencer
@@ -101,92 +101,113 @@ Structure
      - two result entries of five 64-bit words
      -
 
-NUM_ENGINES is a parameter of ``rockwood`` in the range 6 to 10. It is set to the value
-that brings the synthesized block nearest 50,000 cells (see Size).
+NUM_ENGINES is a parameter of ``rockwood`` in the range 6 to 10. It is set to 6, the
+value that brings the synthesized block nearest 50,000 cells (see Size).
 
 Region flow
 -----------
 
-Both banks alternate. One bank collects a region while the other solves the previous
-region. A bank is cleared before it collects (64 writes to each map), because the maps
-are read before they are written and the memories power up with random contents. Bank 0
-collects first after reset. If the solving bank is still busy when a region ends,
-fail_ready stays low until it is free.
+The two banks alternate. One bank collects a region while the other solves the previous
+region, and bank 0 collects first after reset. A bank is cleared before it collects (64
+writes to each map), because the maps are read before they are written and the memories
+power up with random contents. If the solving bank is still busy when a region ends,
+fail_ready stays low until that bank is free.
 
-Spare counts Rs and Cs (0 to 8 each) are taken from the SPARES register when the first
-record of a region is accepted and are fixed for that region.
+The spare counts Rs and Cs (0 to 8 each) are taken from the SPARES register when the
+first record of a region is accepted, and are fixed for that region.
 
 Collect
 ~~~~~~~
 
 The row map set index is ``R[5:0] ^ R[11:6] ^ {2'b00, R[15:12]}`` and its tag is
 ``R[15:6]``. The column map set index is ``C[5:0] ^ C[11:6]`` and its tag is ``C[11:6]``.
-A way holds a valid bit, the tag, an 8-bit line ID, a fail count that saturates at 15 and
-a must-repair bit.
+Each 256-bit map word holds the eight ways of one set, way w in bits [32w+31:32w].
+
+.. list-table:: Map way
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31
+     - valid
+   * - 30:21
+     - tag in the row map
+   * - 26:21
+     - tag in the column map, with bits 30:27 zero
+   * - 20:13
+     - line ID
+   * - 12:9
+     - fail count, saturating at 15
+   * - 8
+     - must-repair
+   * - other bits
+     - zero
 
 Records are processed in order, each as if alone:
 
-1. If the region is already irreparable or host, the record is accepted and ignored.
-   The first such event decides the outcome.
+1. If the region is already irreparable or host, the record is ignored. The first event
+   that makes a region irreparable or host decides its status.
 2. The row and the column are looked up in their maps. If either is found and is
    must-repair, the record is dropped and nothing changes.
 3. A line that is not found is allocated the lowest free way of its set and the next
    line ID of its side, with a count of 1, and its union-find node is written. A set
-   with no free way makes the region host. A 257th line on one side makes it
+   with no free way makes the region host, and a 257th line on one side makes it
    irreparable. The row side is checked before the column side.
 4. A line that is found has its count raised by one.
 5. A row whose count exceeds Cs, or a column whose count exceeds Rs, becomes
    must-repair, including at allocation.
 6. If neither line is must-repair, the fault (row ID, column ID) is appended to the
-   fault list. More than 2 x Rs x Cs appended faults makes the region irreparable, and
-   the count saturates there.
+   fault list. More than 2 x Rs x Cs appended faults make the region irreparable, and
+   the count saturates at that limit.
 
-No repairable region reaches either limit of step 6 or of step 3's 256 lines. A full map
-set can happen in a repairable region, so it is reported as host and never as
-irreparable. Records are accepted up to last in every case.
+No repairable region reaches the fault limit of step 6 or the 256 lines of step 3. A full
+map set can occur in a repairable region, and is therefore reported as host and never as
+irreparable.
 
 Solve
 ~~~~~
 
-The must-repair lines are taken first, leaving Ra = Rs - Rm spare rows and
-Ca = Cs - Cm spare columns. A negative count is irreparable. Then:
+The must-repair lines are taken first. With Rm must-repair rows and Cm must-repair
+columns, this leaves Ra = Rs - Rm spare rows and Ca = Cs - Cm spare columns. A negative
+count makes the region irreparable. The rest of the solve has five steps:
 
 1. Union pass. The fault list is walked in order. A fault survives when neither of its
    lines is must-repair, and each survivor unions its row and column node. More than
-   Ra x Cs + Ca x Rs survivors is irreparable, because a spare row covers at most Cs of
-   them and a spare column at most Rs.
-2. Gather. Survivors are walked again. Each finds its root, and a root that is not yet
-   grouped gets the next group number in its rank field and its grouped bit. More
-   groups than Ra + Ca is irreparable, because each group needs its own line. A group
-   of more than 24 faults makes the region host. The survivors are then copied group by
-   group, in list order within a group, into free fault-list words.
-3. Search. Groups go to engines largest first, ties to the lower group number, and a
-   freed engine takes the next one. An engine numbers the group's rows and columns in
-   order of first appearance and classifies its faults: a fault is a parent when its
-   row and column differ from those of every earlier parent, and a child otherwise.
-   More parents in all groups than Ra + Ca is irreparable. The engine enumerates the
-   subsets of the group's rows, or of its columns where those are fewer, one subset a
-   cycle in ascending order of the subset mask. For each row count r from 0 to 8 it
-   keeps the fewest columns that cover the rest, replacing a kept value only on a
-   strict improvement. The vector F(r) is then made non-increasing in r, keeping the
-   subset of the smallest row count that reaches each value.
-4. Recombine. The vectors are combined by min-plus in group-number order, each step's
-   choices kept in the register file, with ties to the smallest row count for the newer
-   group. The row count R is the one with R at most Ra and F(R) at most Ca that needs
-   the fewest spares R + F(R), ties to fewer rows. The choices are followed back, each
-   group's kept subset for its row count gives its lines, and the lines are marked in
-   the union-find nodes.
+   Ra x Cs + Ca x Rs survivors make the region irreparable, because a spare row covers
+   at most Cs of them and a spare column at most Rs.
+2. Gather. The survivors are walked again. Each finds its root, and a root that is not
+   yet grouped gets the next group number in its rank field and its grouped bit set.
+   More groups than Ra + Ca make the region irreparable, because each group needs a line
+   of its own. A group of more than 24 faults makes the region host. The survivors are
+   then copied group by group, in list order within a group, into free fault-list words.
+3. Search. Groups go to engines largest first, with ties going to the lower group number,
+   and a freed engine takes the next group. An engine numbers the group's rows and
+   columns in order of first appearance and classifies its faults. A fault is a parent
+   when it shares neither its row nor its column with an earlier parent, and a child
+   otherwise. More parents in all groups than Ra + Ca make the region irreparable. The
+   engine enumerates the subsets of the group's rows, or of its columns where those are
+   fewer, one subset a cycle in ascending order of the subset mask. For each row count r
+   from 0 to 8 it keeps the fewest columns that cover the rest, and replaces a kept
+   value only on a strict improvement. The vector F(r) is then made non-increasing in r,
+   keeping the subset of the smallest row count that reaches each value.
+4. Recombine. The vectors are combined by min-plus in group-number order. The choices of
+   each step are kept in the register file, with ties going to the smallest row count
+   for the newer group. The row count R is the one with R at most Ra and F(R) at most Ca
+   that needs the fewest spares R + F(R), with ties going to fewer rows. The choices are
+   then followed back. The kept subset of each group for its row count gives the lines
+   of that group, and these lines are marked in the union-find nodes.
 5. Result. The must-repair and marked lines are read out in ascending line ID order,
-   rows before columns, with their addresses from the nodes' reverse address fields.
+   rows before columns, with their addresses taken from the reverse address fields of
+   the nodes.
 
-A connected group of 24 faults has at most 25 lines, so the smaller side has at most 12
-and the search takes at most 4,096 cycles.
+A connected group of 24 faults has at most 25 lines. Its smaller side therefore has at
+most 12 lines, and the search takes at most 4,096 cycles.
 
 Union-find node
 ~~~~~~~~~~~~~~~
 
-Row nodes and column nodes sit in separate register files, two 32-bit nodes a word, node
-n in word n/2.
+Row nodes and column nodes are kept in separate register files. Each 64-bit word holds
+two 32-bit nodes, and node n is in word n/2.
 
 .. list-table::
    :header-rows: 1
@@ -206,20 +227,20 @@ n in word n/2.
    * - 8:0
      - parent (side bit, then line ID)
 
-Union is by rank. On equal rank the root of the column node's set is linked under the
-root of the row node's set, whose rank rises by one. Either root can be a row or a
-column node. Every node on a find path other than the root is rewritten to point at the
-root. The find loop is one pointer step a cycle, and a write-to-read bypass covers a node
-written in the cycle before.
+Union is by rank. On equal rank, the root of the column node's set is linked under the
+root of the row node's set, and the rank of that root rises by one. Either root can be a
+row or a column node. Every node on a find path other than the root is rewritten to
+point at the root. The find loop takes one pointer step a cycle, and a write-to-read
+bypass covers a node written in the cycle before.
 
 Solve schedule
 ~~~~~~~~~~~~~~
 
-The solve time of a region is counted from the cycle its bank starts solving to the cycle
-result word 0 is written, and is reported in the result header. Word 0 is written at the
-start of the node scan, so the scan and words 1 to 4 (about 150 cycles) follow it. The
-reference model counts the same cycles from the schedule below, step by step, for every
-region it solves.
+The solve time of a region is counted from the cycle in which its bank starts solving to
+the cycle in which result word 0 is written, and is reported in the result header. Word 0
+is written at the start of the node scan, so the scan and words 1 to 4 (about 150 cycles)
+follow it. The reference model counts the same cycles from the schedule below, step by
+step, for every region it solves.
 
 .. list-table::
    :header-rows: 1
@@ -228,17 +249,18 @@ region it solves.
      - Cycles
      - Worst repairable region
    * - union pass
-     - 2 for a fault on a must-repair line, otherwise 2 + La + Lb + the path rewrites
-       (La, Lb: pointer steps to the two roots), plus 3
+     - 2 for a fault on a must-repair line, otherwise 2 + La + Lb + the path rewrites,
+       where La and Lb are the pointer steps to the two roots, with one more cycle when
+       two roots of equal rank are on the same side, and 3 at the end
      - about 350 for 128 faults
    * - gather walk 1
-     - 2 + L + (L - 1) a survivor, one GROUP at a time
+     - 2 + L + (L - 1) for each survivor, with one group request at a time
      - 320
    * - rank and copy
-     - G + 2, then four cycles a staging word of three survivors
+     - G + 2, then four cycles for each staging word of three survivors
      - 193
    * - search
-     - the largest group first: n + 14 + 2^k from its load start, with later groups
+     - the largest group first, n + 14 + 2^k from its load start, with later groups
        loaded while it runs and each record written back in 6 cycles
      - 4,115
    * - vectors and combine
@@ -251,8 +273,8 @@ region it solves.
      -
      - about 5,300
 
-The collect phase takes two cycles a record, so a region of 1,024 fails collects in
-2,048 cycles plus the 64-cycle clear, well inside the solve time of the other bank.
+A region is collected at two cycles a record, so a region of 1,024 fails is collected in
+2,048 cycles plus the map clear, well inside the solve time of the other bank.
 
 Clocks, resets and power
 ------------------------
@@ -274,18 +296,19 @@ Clocks, resets and power
      - scan shift
 
 Crossings between the two clocks use two-stage synchronizers and a four-phase request and
-acknowledge handshake with held data, bounded by a maximum delay of 1.25 ns.
+acknowledge handshake with held data. Each crossing is bounded by a maximum delay of one
+core_clk period.
 
 core_rst_n and ring_rst_n are active low. Each is sampled by a two-flop synchronizer in
 its own clock domain, so that both its assertion and its release reach the registers as
-an ordinary synchronous reset, and every register resets synchronously (the kit's scan
-flops have no asynchronous reset). A raw reset would otherwise reach the data inputs of
-some registers before a clock edge and others after it. The ports are gated by the raw
-reset, so that no port accepts a transfer while its logic is in reset. In scan mode the
-synchronizers are bypassed.
+an ordinary synchronous reset. Every register resets synchronously, because the ASAP7
+scan flops have no asynchronous reset. A raw reset would otherwise reach the data inputs
+of some registers before a clock edge and others after it. The raw reset also gates the
+ports, so that no port accepts a transfer while the logic behind it is in reset.
 
 The analysis domain has its own synchronous reset from the sequencer, combined with the
-core reset. The sequencer moves it through the states below.
+core reset. The sequencer moves the domain through the states below. Commands are
+written to the POWER register, and a state ignores any command that it does not list.
 
 .. list-table::
    :header-rows: 1
@@ -294,73 +317,71 @@ core reset. The sequencer moves it through the states below.
      - Code
      - power_request
      - Domain
-     - Leaves when
+     - Next state
    * - OFF
      - 0
      - 0
      - clock gated, reset, clamped
-     - a power-up command
+     - REQUEST on a power-up command
    * - REQUEST
      - 1
      - 1
      - clock gated, reset, clamped
-     - synchronized power_good is high
+     - RESET when the synchronized power_good is high, WAIT_LOW on a power-down or abort
+       command
    * - RESET
      - 2
      - 1
      - clock running, reset, clamped
-     - 16 cycles
+     - RELEASE after 16 cycles
    * - RELEASE
      - 3
      - 1
-     - clamps released, reset
-     - 2 cycles
+     - clock running, reset, clamps released
+     - RUN after 2 cycles
    * - RUN
      - 4
      - 1
      - running
-     - a power-down command
+     - DRAIN on a power-down command, DOWN on an abort
    * - DRAIN
      - 5
      - 1
-     - no new region accepted
-     - no pending region, or an abort
+     - running, no new region accepted
+     - DOWN when no region is pending, after at least 4 cycles, or on an abort
    * - DOWN
      - 6
      - 1
-     - clamped and reset, then clock gated
-     - 2 cycles
+     - clock running, reset, clamped
+     - WAIT_LOW after 2 cycles
    * - WAIT_LOW
      - 7
      - 0
      - clock gated, reset, clamped
-     - synchronized power_good is low
+     - OFF when the synchronized power_good is low
 
-A power-up command is acted on only in OFF. After power_request falls, and after
-core_rst_n, the sequencer waits in WAIT_LOW for power_good to be seen low, so that a
-quick power-up never takes the power_good of the previous supply cycle. If power_good
-falls in any state after REQUEST has seen it high, the clamps and the domain reset are
-applied at once, the clock gate closes, the error bit is set and every pending region is
-reported as lost. An abort command reports pending regions in the same way.
-
-While scan_mode is set, the clamps are held open and power_request is held high, so
-that shifting the sequencer's flops changes neither. VDD_SW must stay on in scan mode.
+After power_request falls, and after core_rst_n, the sequencer waits in WAIT_LOW for
+power_good to be seen low, so that a quick power-up never takes the power_good of the
+previous supply cycle. If power_good falls in RESET, RELEASE, RUN, DRAIN or DOWN, the
+clamps and the domain reset are applied at once, the clock gate closes, the error bit is
+set and the sequencer goes to WAIT_LOW. Every pending region is then reported as lost.
+An abort reports pending regions in the same way.
 
 Pending regions and lost results
 --------------------------------
 
-The always-on region tracker keeps the region-open bit and the tags of up to two pending
-regions. A record accepted while the bit is clear starts a region and its tag becomes
-pending, and a record without last sets the bit. A record with last clears it. A pending
-tag is removed when the analysis domain completes that region's result entry.
+The always-on region tracker holds the region-open bit and the tags of up to two pending
+regions. An accepted record without last sets the bit, and one with last clears it. A
+record accepted while the bit is clear starts a region, and its tag becomes pending. A
+pending tag is removed when the analysis domain completes the result entry of that
+region.
 
-On power loss or abort every pending tag becomes a lost-region result, which goes into
-the result buffer ahead of any new result. A result entry that is being written when the
-clamps close is discarded. If the analysis domain comes back with the region-open bit
-set, records are accepted and dropped up to and including the next last, because that
-region's tag has already been reported lost. The fail-capture block shares core_rst_n, so
-after that reset both sides start at a region boundary, and the first result sent after
-it is flagged.
+On a power loss or an abort, every pending tag becomes a lost-region result, which goes
+into the result buffer ahead of any new result. A result entry that is being written when
+the clamps close is discarded. The region-open bit keeps its value, and the remaining
+records of an interrupted region are dropped, because its tag has already been reported
+lost. The results seen at the ports in these cases are given in the Rockwood interface,
+sections Power sequence and Resets.
 
 Floorplan
 ---------
@@ -368,68 +389,75 @@ Floorplan
 The core area follows from the cell area of the first synthesis and the macro area at
 53% utilization. The macro area is 8,987 um2: four fakeram7_64x256 of 1,556 um2, two
 fakeram_256x64 of 702 um2, four fakeregfile_128x64 of 281 um2 and one fakeregfile_64x64
-of 234 um2. The plan assumed 5,500 um2 of cells, a core of 27,300 um2 and about 370 um
-by 74 um. The first synthesis at six engines, with scan flops, gave 9,296 um2 of cells, so
-the core is (9,296 + 8,987) / 0.53 = 34,500 um2. At 5:1 that is 415 um by 83 um, and on
-the row and track grid the core is 417.4 um by 82.6 um, inside a die of 421.7 um by
-86.9 um.
+of 234 um2. The first synthesis at six engines, with scan flops, gave 9,296 um2 of cells,
+so the core is (9,296 + 8,987) / 0.53 = 34,500 um2. At 5:1 that is 415 um by 83 um. On the
+row and track grid, the core is 417.4 um by 82.6 um, inside a die of 421.7 um by 86.9 um.
 
-From west to east:
+From west to east, the core holds:
 
-1. The always-on west block, about 24 um wide and the full height. It holds the ring,
-   the sequencer, the result buffer, the domain clock gate, the reset synchronizers and
-   the clamps. The ring, clock, reset, power and scan pins are on the west edge, and the
-   result link pins on the south edge below it.
+1. The always-on west block, 24 um wide and the full height. It contains the ring, the
+   sequencer, the result buffer, the domain clock gate, the reset synchronizers and the
+   clamps. The ring, clock, reset, power and scan pins are on the west edge, and the
+   result link pins on the south edge below the block.
 2. The recombiner and its register file.
-3. Bank 0. From the centre outward, the row map and column map are mirrored so that
-   their pin edges face the ingest logic between them, then the fault list, then the two
-   union-find register files facing each other across the find logic. The maps, which
-   draw the most power, so sit between VDD_SW bumps and not at a strip end.
-4. The centre: link_input under the fail link pins, the gatherer and the engines.
+3. Bank 0. From the centre outward, the row map and the column map are mirrored so that
+   their pin edges face the ingest logic between them. The fault list follows, and then
+   the two union-find register files, facing each other across the find logic. The maps
+   draw the most power, and this order places them between VDD_SW bumps rather than at
+   a strip end.
+4. The centre, with link_input under the fail link pins, the gatherer and the engines.
 5. Bank 1, the mirror image of bank 0.
 
-Macros sit flush with the south core edge, leaving a logic channel to the north, and each
-pin edge keeps room for about five hold buffers a pin. The always-on region is the west
-block (24 um wide) plus a band along the full north edge (4.3 um high), which holds the
-clamp of fail_ready next to its pin and carries the VDD straps from the east end to the
-west block. It is a fence with its own rows, rails and straps. The last 10.8 um of the
-core at the east end has no rows and carries VDD from the east bumps up to the band. All
-other rows belong to the analysis domain, and a gap of a few rows separates them from
-the always-on rows.
+Macros are placed flush with the south core edge, which leaves a logic channel to the
+north. Each pin edge keeps room for the hold buffers of the macro inputs (see Size). The
+always-on region is the west block plus a band 4.3 um high along the full north edge. The
+band holds the clamp of fail_ready next to its pin and carries the VDD straps from the
+east end to the west block. The region is a fence with its own rows, rails and straps.
+The last 10.8 um of the core at the east end has no rows and carries VDD from the east
+bumps up to the band. All other rows belong to the analysis domain, and a gap of a few
+rows separates them from the always-on rows.
 
-Power uses rails on M1 and M2 in each domain, straps on M5 and M6 and a mesh on M8 and
-M9. Signals route on M2 to M7. Bumps lie on a 50 um grid. VDD has bumps only in the west
-and east end columns, and VDD_SW and VSS alternate on the rest. Strap widths and pitches
-are set from the IR estimate at the power grid stage with the workload's power and the
-macro power of the limits (1.5 mW for each single-port macro and 1.0 mW for each register
-file, estimates).
+The power grid uses rails on M1 and M2 in each domain, straps on M5, M6 and M7, and a mesh
+on M8 and M9. Signals are routed on M2 to M7. Bumps lie on a 50 um grid. VDD has bumps
+only in the west and east end columns, and VDD_SW and VSS alternate on the rest. Strap
+widths and pitches are set from the IR estimate at the power grid stage, with the power
+of the workload and a macro power of 1.5 mW for each single-port macro and 1.0 mW for
+each register file. The macro powers are estimates.
 
 Timing
 ------
 
-The find loop is the critical loop: a parent read, the half-word and side select, the
-root compare, the next address select and the read address of either union-find register
-file, in one cycle. At SS it has 1,225 ps after uncertainty. The register file reads in
-218 ps and needs 50 ps of setup in its typical view, 240 ps and 55 ps with the 10% derate
-of a typical-only view, which leaves about 930 ps, or about 880 ps after 5% OCV on the
-logic, for about ten gate levels and the wires. The two register files and the loop logic
-must therefore sit within about 40 um of each other.
+The find loop is the critical loop. In one cycle it contains a parent read, the half-word
+and side select, the root compare, the next address select and the read address of
+either union-find register file. At SS the loop has 1,225 ps after uncertainty. In its
+typical view the register file reads in 218 ps and needs 50 ps of setup. With the 10%
+derate applied to a typical-only view, these become 240 ps and 55 ps, which leaves about
+930 ps. After 5% OCV on the logic, about 880 ps remain for about ten gate levels and the
+wires. The two register files and the loop logic must therefore be placed within about
+40 um of each other. These figures rest on a typical-only SRAM view and are estimates.
 
 Each engine is pipelined over four stages (other-side lines needed, partial counts, row
-and column counts, compare and update) and still checks one subset a cycle. The
-map lookup has two cycles a record. Port paths end or start in a register next to the
-pin, and the clamps add one gate to output paths.
+and column counts, compare and update) and still checks one subset a cycle. Port paths
+end or start in a register next to the pin, and the clamps add one gate to output paths.
 
 Test
 ----
 
-Full scan uses separate chains per domain and per clock: analysis domain core_clk,
-always-on core_clk and always-on ring_clk, none longer than 2,000 flops, none ending on a
-synchronizer's first stage. Chains are inserted after synthesis by the project's own
-script and stitched by location after global placement. scan_mode opens every clock
-gate, bypasses the reset synchronizers, holds the clamps open and holds power_request
-high. Memory BIST runs March C- on each macro in turn, started and read through ring
-registers.
+Full scan uses separate chains for each domain and clock: the analysis domain on
+core_clk, the always-on logic on core_clk and the always-on logic on ring_clk. No chain
+is longer than 2,000 flops, and the synchronizer flops are not scanned. The chains are
+inserted after synthesis by the project's scan script and stitched by location after
+global placement.
+
+scan_mode has the following effects:
+
+* every clock gate is opened
+* the reset synchronizers are bypassed, and the analysis domain reset is released
+* the clamps are held open and power_request is held high, so that shifting the
+  sequencer's flops changes neither
+
+VDD_SW must stay on in scan mode. Memory BIST runs March C- on each macro in turn, and is
+started and read through ring registers.
 
 Size
 ----
@@ -438,8 +466,8 @@ Size
    :header-rows: 1
 
    * - Unit
-     - Planned cells
-   * - solver engines, 8 x 4,200 (4,817 measured for one engine)
+     - Estimated cells
+   * - solver engines, 8 x 4,200
      - 33,600
    * - two banks (ingest and union-find)
      - 6,400
@@ -450,14 +478,13 @@ Size
    * - total
      - about 49,000
 
-The first synthesis gave 4,842 cells an engine, 71,908 cells in all at eight engines
-and 61,579 at six (with scan flops), so NUM_ENGINES is 6, the value nearest 50,000 in the
-range 6 to 10. The line maps hold the whole 256-bit set word for the write-back, because
-the macro has no write mask, and the gatherer multiplexes the engines' wide outputs, so
-both are larger than planned.
+The first synthesis, with scan flops, gave about 4,800 cells an engine, 71,908 cells in
+all at eight engines and 61,579 at six. The line maps hold the whole 256-bit set word for
+the write-back, because the macro has no write mask. The gatherer multiplexes the wide
+outputs of the engines. Both are therefore larger than estimated.
 
-The flow adds cells that synthesis does not count: hold buffers at the 1,926 macro inputs
-(the fakeram inputs need about 50 ps of hold at every corner, about five buffers each),
-hold buffers on scan paths, and the clock tree. Hanging the macro clock pins on the
-register tree after it is built, with the clock wires estimated on M5, roughly halves the
-hold buffers.
+The flow adds cells that synthesis does not count. These are hold buffers at the 1,926
+macro inputs, hold buffers on scan paths, and the clock tree. The fakeram inputs need
+about 50 ps of hold at every corner, which takes about five buffers each. Hanging the
+macro clock pins on the register tree after it is built, with the clock wires estimated
+on M5, roughly halves the hold buffers.
