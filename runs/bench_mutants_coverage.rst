@@ -107,8 +107,22 @@ every group, replaced the model's vectors with the mutant's for all bench cases,
 regions from the bench's random generator and 1,500 regions of small dense clusters. Of 31,047 solves, none changed a result word, although 5,047 group
 vectors differed.
 
-The proofs and the cross-check were run in a scratch folder and are not part of the
-repository or of CI.
+The proofs and the cross-check are rebuilt by ``make check-mutant-proofs``, which runs
+outside CI and outside ``own-checks``. Each mutant is made from the RTL at run time by one
+text substitution, which must match exactly once, and the target fails unless every proof
+ends with no unproven cell and no counterexample, and the cross-check with no changed
+result word. It printed::
+
+    status settled in 2 s: Of those cells 1670 are proven and 0 are unproven.
+    gatherer settled in 11 s: Of those cells 4397 are proven and 0 are unproven.
+    scan_clamp settled in 12 s: SAT proof finished - no model found: SUCCESS!
+    scan_clamp_mutant settled in 14 s: SAT proof finished - no model found: SUCCESS!
+    engine_closure settled in 59 s: 31047 solves matched, 5047 group vectors differ under mutant inherit3
+
+With ``CHECK_BREAK=1`` the target fails, as it must. It then runs the status proof
+without the mask, the clamp proof of the mutant with the AND2x2 cells left free, and the
+cross-check with a closure step that copies the row count below even when that needs more
+columns, and none of the three settles.
 
 .. list-table::
    :header-rows: 1

@@ -21,7 +21,7 @@ PREPARE = $(PYTHON) -B tests/scripts/prepare_gates.py $(CHECK_NETLIST) $(CHECKS)
 	$(if $(and $(CHECK_BREAK),$(2)),--break $(2)) > $(CHECKS)/$(1).log 2>&1 || { cat $(CHECKS)/$(1).log; exit 1; }
 
 .PHONY: own-checks check-scan check-xprop check-isolation check-bist-netlist check-figures check-hold check-ir check-netlist check-activity
-.PHONY: check-views
+.PHONY: check-views check-mutant-proofs
 
 own-checks: check-scan check-xprop check-isolation check-bist-netlist check-figures check-hold check-ir
 
@@ -110,3 +110,7 @@ check-views:
 		$(call OPENROAD_LOG,$(CHECKS)/views/block_$$corner.log); \
 	done; \
 	exit $$failed
+
+# mutant survivors that cannot change a port, by Yosys proofs and a model cross-check
+check-mutant-proofs:
+	@BREAK=$(CHECK_BREAK) PYTHON=$(PYTHON) tests/scripts/mutant_proofs.sh
