@@ -6,6 +6,44 @@ columns of the fail-processing ASIC. Each copy sits between the fail-capture blo
 north and the host interface to the south, with its ring, clock, reset, power and scan
 pins on the west edge.
 
+Outline and pins
+----------------
+
+The block is 421.74 um wide (x) and 86.94 um high (y), with its core 2.16 um inside the
+die on every side. Its 11 macros stand on the south edge of the core. Signal pins are
+on M4 (west edge) and M5 (north and south edges), the supply pins on M8 and M9. Positions
+are the pin centres, measured from the die's lower left corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - Position (um)
+   * - north
+     - fail_valid, fail_data[33:0], fail_ready
+     - M5
+     - x 216.9 to 220.3
+   * - south
+     - result_valid, result_data[63:0], result_ready
+     - M5
+     - x 19.8 to 26.1
+   * - west
+     - core_clk, core_rst_n, ring_clk, ring_rst_n, ring_in_data, ring_in_frame,
+       ring_out_data, ring_out_frame, power_good, power_request, scan_en,
+       scan_mode, scan_out[7:0]
+     - M4
+     - y 42.6 to 44.4
+   * - west
+     - scan_in[7:0]
+     - M4
+     - y 85.2 to 85.9
+
+The fail link enters at the centre of the north edge, above the engines. The result
+port leaves at the south-west corner, beside the always-on block that holds the result
+buffer.
+
 Views
 -----
 
@@ -81,10 +119,16 @@ Supplies
      - common
      - both domains
 
-Bumps lie on a 50 um grid. VDD bumps are only in the west and east end columns of the
-block, and VDD_SW and VSS alternate on the rest. The block's static IR drop is held to
-2.4% of the supply at the workload, which is 3% at 1.25 times the peak workload. The
-chip's own drop adds to this, because drops of the levels add.
+Bumps are 16 um square on a 50 um grid, in two rows (y 18.47 and 68.47 um) and nine
+columns (x 14.16 to 414.16 um). VDD has the west and east end columns (four bumps), and
+VDD_SW and VSS alternate on the seven columns between them (seven bumps each). The
+always-on band along the north edge is fed from the two VDD columns at its ends.
+
+The block's static IR drop is held to 2.4% of the supply at the workload, which is 3% at
+1.25 times the peak workload, measured from the bump sites. The chip's own drop from
+the package to the bumps adds to it, because drops of the levels add. The chip's grid
+above the bumps therefore gets what remains of the chip's total budget after the
+block's worst rail at 1.25 times (see the release record for the measured figure).
 
 Power handshake with the board
 ------------------------------
@@ -153,7 +197,33 @@ Test
 ----
 
 scan_mode selects test mode: it opens every clock gate, bypasses the reset synchronizers,
-holds the clamps open and holds power_request high. scan_en shifts. There are eight
-chains: chains 0 to 5 in the analysis domain on core_clk, chain 6 in the always-on domain
-on core_clk and chain 7 on ring_clk. Memory BIST is started and read through the BIST and
+holds the clamps open and holds power_request high. scan_en shifts. Chain k runs from
+scan_in[k] to scan_out[k], and is shifted at 100 MHz on its clock. The ASAP7 scan flop
+has only an inverted output, so the polarity of each chain depends on its flops and is
+given by the scan shift check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Domain
+     - Clock
+     - Flops
+   * - 0 to 4
+     - analysis (VDD_SW)
+     - core_clk
+     - 1,808 each
+   * - 5
+     - analysis (VDD_SW)
+     - core_clk
+     - 1,804
+   * - 6
+     - always-on (VDD)
+     - core_clk
+     - 905
+   * - 7
+     - always-on (VDD)
+     - ring_clk
+     - 87
+ Memory BIST is started and read through the BIST and
 BIST_FAIL registers of the ring.
