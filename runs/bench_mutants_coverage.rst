@@ -124,6 +124,12 @@ without the mask, the clamp proof of the mutant with the AND2x2 cells left free,
 cross-check with a closure step that copies the row count below even when that needs more
 columns, and none of the three settles.
 
+A first try at that bad input switched the engine's closure steps off at every row count.
+It changed 7,005 group vectors but no result word in the same 31,047 solves, so in the
+model the closure steps do not reach the ports at all. A mutant anywhere in them is
+likely to survive, and no bench case can catch it. This is listed as a weakness of the
+mutant measure, not of the design; the closure steps were not removed or changed.
+
 .. list-table::
    :header-rows: 1
 
