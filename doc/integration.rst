@@ -199,8 +199,9 @@ Test
 scan_mode selects test mode: it opens every clock gate, bypasses the reset synchronizers,
 holds the clamps open and holds power_request high. scan_en shifts. Chain k runs from
 scan_in[k] to scan_out[k], and is shifted at 100 MHz on its clock. The ASAP7 scan flop
-has only an inverted output, so the polarity of each chain depends on its flops and is
-given by the scan shift check.
+has only an inverted output, so every flop inverts the data. Chains 0 to 5 have an even
+number of flops and pass the data through true, while chains 6 and 7 have an odd number
+and return it inverted.
 
 .. list-table::
    :header-rows: 1

@@ -16,7 +16,8 @@ proc miss {text} {
 
 # physical-only cells count neither as logic nor as area at the floorplan
 proc counted {master} {
-    return [expr {![string match {FILLER*} [$master getName]] && ![string match {DECAP*} [$master getName]]}]
+    return [expr {![string match {FILLER*} [$master getName]] && ![string match {DECAP*} [$master getName]]
+        && ![string match {TAPCELL*} [$master getName]]}]
 }
 
 # utilization at the floorplan: cells, taps and macros over the core
