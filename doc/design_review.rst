@@ -189,7 +189,12 @@ a fix in the flow or the RTL and names the run that covers it. The closure recor
        type and place: fill in place of decap changed nothing, and most M3 spacing
        markers lie against the M3 pads of the M2-to-M5 via stacks, so the M5 strap
        centres are put on the M3 track grid.
-     - Closure run, route time and marker counts in the closure record.
+     - Closure run, route time and marker counts in the closure record. Still open:
+       on the third closure run the first pass took 79 minutes on a slower machine.
+       Stack samples put most of the router's time in marking the cost of the fixed
+       shapes in each window. Fill left for after the route and rail vias at a 0.54 um
+       cut pitch gained about 10% in a trial on the global-routed database and are not
+       taken.
    * - L4
      - Hold repair added 9,317 buffers on the first pass and 10,789 on the second,
        about 17% of the cells, and left shift-mode hold at the scan and reset ports

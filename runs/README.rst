@@ -98,3 +98,13 @@ beside this file give the cause and the fix.
      -
      - 36,666 (die)
      - ``closure.rst``
+   * - third closure run, one ``make signoff`` from a clean build
+     - 3d6b4a0
+     - detailed route, first pass (27,226 markers, 79 min); stopped
+     - +0.064 (global route)
+     - 0
+     - +0.019 (SS), +0.010 (FF)
+     - none
+     -
+     - 36,666 (die)
+     - ``closure.rst``

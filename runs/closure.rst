@@ -352,3 +352,108 @@ written from this run's global-routed database: 89 switched nets reach always-on
 logic, none without a clamp, and ``isolation_tb PASS``; with ``CHECK_BREAK=1`` it
 fails (``isolation_tb FAIL 11 errors``). The two copies,
 ``clone_1_u_analysis/u_ingest1/_1171_`` and ``_1172_``, are on VDD_SW in the database.
+
+Third closure run, ``make signoff`` from a clean build (commit 3d6b4a0)
+------------------------------------------------------------------------
+
+``make signoff`` was started on a fresh checkout with an empty ``build/`` (commit 3d6b4a0,
+whose flow files are those of 4709f6e). It rebuilt the design to global route with the
+same figures as the second closure run to the last digit (setup +64.45 ps at SS, hold
++19.06 ps at SS and +9.93 ps at FF, 9,964 hold buffers), and the router's first pass ended
+with the same 27,226 markers. The build machine was slower than the one before, so the
+stages took longer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - second closure run
+     - third closure run
+   * - synthesis to power grid
+     - about 11 min
+     - 10 min
+   * - placement
+     - about 4 min
+     - 6 min
+   * - clock tree
+     - about 11 min
+     - 22 min
+   * - global route with repair
+     - about 14 min
+     - 32 min
+   * - router, first pass (eight threads)
+     - 35 min
+     - 79 min
+
+At that rate the route alone would have taken about seven hours, so the run was stopped
+after the first pass, and there is no routed database, ECO, final stage or sign-off from
+it.
+
+The router's time
+~~~~~~~~~~~~~~~~~
+
+Five stack samples of the eight router threads (gdb, ``thread apply all bt``) during the
+first pass put 30 of 40 worker samples in the worker's set-up
+(``FlexDRWorker::init``), 21 of them in ``initMazeCost_fixedObj``, which marks the cost of
+every fixed shape in the worker's window, and 10 in the maze search itself. Two fixed
+shape sources stood out in the global-routed database:
+
+- the M1-to-M2 rail vias, 1,756 arrays with 2,390,402 cuts at the default 36 nm pitch;
+- the fill placed ahead of the router, 414,948 instances against 81,545 cells.
+
+Both were taken out of the way on copies of the global-routed database, and the router
+run again at six threads: fill left for after the route, once with the rail via arrays
+as built and once with them rebuilt at a cut pitch of 0.54 um (160,125 cuts). The first
+of the two was stopped at 30% of the pass to leave memory for the second. Set-up
+still took most of the samples (22 and 17 of 24), and the pass was hardly faster:
+
+.. code-block:: text
+
+   first pass, elapsed     20%      30%      memory at 30%
+   as built, 8 threads     7:07     9:49     24.0 GB
+   no fill, 6 threads      9:15    12:41     22.0 GB
+   no fill, sparse rail
+   vias, 6 threads         8:58    11:52     16.0 GB
+
+Scaled to eight threads the two changes gain about 10%, not the factor of three that
+the block's size suggests. The sparse rail vias also raise the floorplan's drop estimate
+(VDD 0.55% to 0.72%, VSS 1.22% to 1.34%), where VSS already read 2.13% of the 2.4%
+limit at sign-off. Neither change was taken into the flow. The cost lies in the fixed
+shapes common to every window (the M2 rails every 0.27 um, the cell pins and the
+M2-to-M5 via stacks every 2.7 um along each rail), and finding which one rules needs a
+run per change at about an hour each on this machine.
+
+Own checks on the global-routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+So that the scripts after ``check-isolation`` do not meet their first run on a final
+netlist, ``make -k own-checks`` was run on the netlist written from this run's
+global-routed database (``CHECK_NETLIST`` and ``CHECK_DATABASE`` pointed at it). Every
+script passed except ``check-figures``, which counted the tap cells into the floorplan
+utilization (53.54%, a miss against 53% with 0.5 points), against its own rule that
+physical-only cells do not count. With taps left out it reads 53.14% and passes; with
+``CHECK_BREAK=1`` it still fails (SLVT share moved to 39.8%). From the run:
+
+.. code-block:: text
+
+   chain 0: 1808 flops, pattern out after 1808 cycles
+   chain 6: 905 flops, pattern out after 905 cycles, inverted
+   chain 7: 87 flops, pattern out after 87 cycles, inverted
+   scan_tb PASS
+   xprop_tb PASS
+   switched nets reaching always-on logic: 89, not through a clamp: 0
+   isolation_tb PASS
+   BIST 0x00000006 after 1 polls (busy 0, done 1, pass 1, rejected 0), BIST_FAIL 0x000, expected 0x000
+   BIST 0x00000002 after 1 polls (busy 0, done 1, pass 0, rejected 0), BIST_FAIL 0x004, expected 0x004
+   bist_tb PASS
+   utilization at the floorplan: 53.14% (18325.4 of 34487.2 um2), target 53%
+   SLVT cells: 15847 of 76712 (20.7%), limit 35%
+   hold buffers: 9964 in 5_1_groute.odb
+   activity: build/checks-gr/activity/workload.vcd, 260812 of 263680 pins annotated (98.9%)
+   net        power_mW   drop_mV  drop_pct  limit_pct  at_1.25x_pct  bumps
+   VDD            0.98      2.79      0.40       2.40          0.50      4
+   VDD_SW        22.00      9.51      1.36       2.40          1.70      7
+
+These are global-route figures: the IR figures use global-route placement with no
+signal wires, and the macro power is the requirements' estimate. None of them stands
+for the final database.

@@ -27,10 +27,17 @@ stage now names them, before the final stage) and judged by `signoff run
 signoff/rockwood.toml -j 10 --record` in every mode (func, sleep, shift) and corner
 (SS, TT, FF). The verdict was SIGNOFF FAIL: 26 checks passed, electrical is open, and rtl
 failed only because its pending row no longer failed (the row is removed). `make
-signoff` was not run as one command; its stages were run one by one. The run record is
-[runs/closure.rst](runs/closure.rst); the first full pass, the reference for every
-"before" figure, is [runs/first_full_pass.rst](runs/first_full_pass.rst), and every run
-is listed in [runs/](runs/README.rst).
+signoff` was not run as one command on that database; its stages were run one by one.
+
+No later run has reached sign-off. The second closure run (commit 4709f6e) and the third
+(commit 3d6b4a0, one `make signoff` from a clean build) reached global route with setup
++64.5 ps and hold +19.1 ps (SS) and +9.9 ps (FF) and no slew miss, and every own script
+passes on the third run's global-routed database. Both were stopped in detailed routing,
+which takes about three hours on the faster build machine and would take about seven on
+the slower one. The run record is [runs/closure.rst](runs/closure.rst); the first full
+pass, the reference for every "before" figure, is
+[runs/first_full_pass.rst](runs/first_full_pass.rst), and every run is listed in
+[runs/](runs/README.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -51,34 +58,27 @@ is listed in [runs/](runs/README.rst).
 | utilization | 53% at the floorplan | 58.5% routed | closure run, sign-off |
 | detailed route | | 3 h 9 min at eight threads, 28,709 markers after the first pass, 0 at the end | closure run, router log |
 | region interval, workload | at most 6,000 cycles | 5,337 (`bench_region_cycles`) | sign-off bench |
-| mutants | 26 of 30, 14 of 20 control | 28 of 30 | closure run, sign-off |
+| mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 control; the three survivors shown equivalent at the ports (`make check-mutant-proofs`) | commit 3d6b4a0, `make check-bench` |
 | scan chains | at most 2,000 flops | 8 chains, shift simulation passes | closure run, `make check-scan` |
 | four-state reset simulation | no control output unknown | pass on the final netlist | closure run, `make check-xprop` |
-| isolation simulation | no always-on flop or output unknown | **fails**: 4 switched nets reach two clock-gate copies that the check took for always-on by their name | closure run, `make check-isolation` |
-| memory BIST on the netlist, hold classes, figures, IR at 1.25 x | pass | **not run** on the closure run (`make own-checks` stopped at isolation) | |
+| isolation simulation | no always-on flop or output unknown | **fails** on the closure run: 4 switched nets reach two clock-gate copies that the check took for always-on by their name; passes on the third closure run's global-routed netlist with copies taken into their original's domain | closure run and third closure run, `make check-isolation` |
+| memory BIST on the netlist, hold classes, figures, IR at 1.25 x | pass | **not run** on a final database; pass on the third closure run's global-routed database (IR VDD 0.50%, VDD_SW 1.70% at 1.25 times, without signal wires; 9,964 hold buffers) | third closure run, `make -k own-checks` |
 
 The RTL is frozen. Its only change since the freeze is the reset of the gatherer's
 collect counter, whose reason is the four-state miss (see the closure record).
 
 Open, as listed in `signoff/pending`:
 
-- Electrical: slew on extracted wires at SS. The repair at global route kept a 10%
-  slew margin and ran before the hold buffers; the flow now repairs with 20% after them
-  as well. The ECO that mends the rest on the routed database rerouted the whole block
-  in the closure run and was stopped; it now splits no tie net and repairs hold to zero.
-- `check-isolation`: the copies that the clock tree stage makes of a clock gate are
-  named `clone_N_` ahead of the original's name; the check now takes such a copy into
-  its original's domain; it passes on the second closure run's global-routed netlist
-  and fails on its bad input. Not yet run on a final netlist.
-- The own scripts after isolation, the hand-off views on the final database, and one
-  `make signoff` from a clean checkout.
-- Detailed routing takes about three hours at eight threads. With the M5 strap centres
-  on the M3 track grid (commit 4709f6e), the M3 spacing markers against the supply pads
-  after the second pass fell from 1,216 to 126 and all markers from 5,799 to 4,698, but
-  the pass times barely changed (35 and 60 minutes for the first two). That run (the
-  second closure run in the closure record) reached global route with setup +64.5 ps
-  and hold +19.1 ps (SS) and +9.9 ps (FF) and no slew miss; its detailed route did not
-  finish in the session, so its sign-off is the next run.
+- Electrical: slew on extracted wires at SS, 226 pins on the closure run. Global route
+  now repairs with a 20% margin, again after the hold buffers, and reads no slew miss;
+  no run since has been routed and signed off.
+- The own scripts on a final netlist and database, the hand-off views on the final
+  database, and one `make signoff` from a clean checkout to its end.
+- Detailed routing time. Its first pass took 35 minutes on the faster build machine and
+  79 on the slower, at eight threads, which puts one `make signoff` beyond a working
+  session on the slower machine. Stack samples put most of the router's time in setting
+  up the fixed shapes of each window; fill left for after the route and sparse M1-to-M2
+  rail vias gained only about 10% and are not in the flow (see the closure record).
 - Cells are 61,774 against the planned 50,000, at the smallest engine count allowed (see
   the specification, Size).
 
@@ -109,7 +109,8 @@ cell and macro views. Nothing of it is copied into this repository.
 | `make route eco finish gds` | clock tree, routing, the ECO repair on the routed database, the final database and GDS |
 | `make handoff` | Liberty, LEF, netlist, SPEF and SDC views, one session a corner |
 | `make own-checks` | the project's scripts on the final netlist: scan shift, four-state, isolation, BIST, figures, IR |
-| `make signoff` | rebuilds from a clean tree to GDS and runs every check of `signoff` and the project's own scripts |
+| `make signoff` | rebuilds to GDS, runs every own script (all of them, even after one fails) and then `signoff run signoff/rockwood.toml -j 10 --record`, which writes `runs/signoff.csv`; it fails if any of them fails |
+| `make check-mutant-proofs` | the equivalence proofs of the three mutant survivors (Yosys) and the engine cross-check (Python) |
 | `python3 model/gen_cases.py` | regenerates the bench cases in `tests/cases` from the reference model |
 
 `build/` is created by the flow. Every result rebuilds from the committed files.
