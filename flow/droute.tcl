@@ -1,8 +1,9 @@
 source flow/settings.tcl
 source flow/procs.tcl
 set build $::env(BUILD)
-# the router's result repeats only at a fixed thread count, and it is the longest stage, so it gets eight
-set route_threads 8
+# The router's result repeats only at a fixed thread count. It is the longest stage and runs alone, so it gets
+# 12 of the 15 cores, which leaves room in memory (its peak was 31.5 GB at eight threads, of 48 GB).
+set route_threads 12
 set_thread_count $route_threads
 
 read_db $build/5_1_groute.odb

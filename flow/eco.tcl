@@ -2,7 +2,7 @@ source flow/settings.tcl
 source flow/procs.tcl
 set build $::env(BUILD)
 # the stage ends in a detailed route, which repeats exactly only at a fixed thread count
-set route_threads 8
+set route_threads 12
 set_thread_count $route_threads
 
 suppress_message STA 1212

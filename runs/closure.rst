@@ -423,6 +423,10 @@ shapes common to every window (the M2 rails every 0.27 um, the cell pins and the
 M2-to-M5 via stacks every 2.7 um along each rail), and finding which one rules needs a
 run per change at about an hour each on this machine.
 
+The router runs alone, so the next route uses 12 threads in place of eight (the ECO's
+route too). Its peak at eight threads was 31.5 GB of 48 GB, which leaves room for the
+extra workers. That route has not been run.
+
 Own checks on the global-routed database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
