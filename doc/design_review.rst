@@ -193,8 +193,8 @@ a fix in the flow or the RTL and names the run that covers it. The closure recor
        on the third closure run the first pass took 79 minutes on a slower machine.
        Stack samples put most of the router's time in marking the cost of the fixed
        shapes in each window. Fill left for after the route and rail vias at a 0.54 um
-       cut pitch gained about 10% in a trial on the global-routed database and are not
-       taken.
+       cut pitch did not change the pace of the first pass in a trial on the
+       global-routed database and are not taken. The route now runs on 12 threads.
    * - L4
      - Hold repair added 9,317 buffers on the first pass and 10,789 on the second,
        about 17% of the cells, and left shift-mode hold at the scan and reset ports

@@ -404,22 +404,23 @@ shape sources stood out in the global-routed database:
 Both were taken out of the way on copies of the global-routed database, and the router
 run again at six threads: fill left for after the route, once with the rail via arrays
 as built and once with them rebuilt at a cut pitch of 0.54 um (160,125 cuts). The first
-of the two was stopped at 30% of the pass to leave memory for the second. Set-up
-still took most of the samples (22 and 17 of 24), and the pass was hardly faster:
+of the two was stopped at 30% of the pass to leave memory for the second, and the second
+at 70%. Set-up still took most of the samples (22 and 17 of 24), and the pace of the pass
+did not change:
 
 .. code-block:: text
 
-   first pass, elapsed     20%      30%      memory at 30%
-   as built, 8 threads     7:07     9:49     24.0 GB
-   no fill, 6 threads      9:15    12:41     22.0 GB
+   first pass, elapsed          20%      30%      50%      70%     memory at 30%
+   as built, 8 threads          7:07     9:49    21:03    41:14    24.0 GB
+   the same, times 8/6         9:29    13:05    28:04    54:59
+   no fill, 6 threads           9:15    12:41
    no fill, sparse rail
-   vias, 6 threads         8:58    11:52     16.0 GB
+   vias, 6 threads              8:58    11:52    27:09    56:14    16.0 GB
 
-Scaled to eight threads the two changes gain about 10%, not the factor of three that
-the block's size suggests. The sparse rail vias also raise the floorplan's drop estimate
-(VDD 0.55% to 0.72%, VSS 1.22% to 1.34%), where VSS already read 2.13% of the 2.4%
-limit at sign-off. Neither change was taken into the flow. The cost lies in the fixed
-shapes common to every window (the M2 rails every 0.27 um, the cell pins and the
+The sparse rail vias save memory but no time, and they raise the floorplan's drop
+estimate (VDD 0.55% to 0.72%, VSS 1.22% to 1.34%), where VSS already read 2.13% of the
+2.4% limit at sign-off. Neither change was taken into the flow. The cost lies in the
+fixed shapes common to every window (the M2 rails every 0.27 um, the cell pins and the
 M2-to-M5 via stacks every 2.7 um along each rail), and finding which one rules needs a
 run per change at about an hour each on this machine.
 

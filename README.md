@@ -78,7 +78,8 @@ Open, as listed in `signoff/pending`:
   79 on the slower, at eight threads, which puts one `make signoff` beyond a working
   session on the slower machine. Stack samples put most of the router's time in setting
   up the fixed shapes of each window; fill left for after the route and sparse M1-to-M2
-  rail vias gained only about 10% and are not in the flow (see the closure record).
+  rail vias did not change the pace of the first pass and are not in the flow (see the
+  closure record). The route now runs on 12 threads; that route has not been run.
 - Cells are 61,774 against the planned 50,000, at the smallest engine count allowed (see
   the specification, Size).
 
