@@ -412,7 +412,7 @@ did not change:
 
    first pass, elapsed          20%      30%      50%      70%     memory at 30%
    as built, 8 threads          7:07     9:49    21:03    41:14    24.0 GB
-   the same, times 8/6         9:29    13:05    28:04    54:59
+   the same, times 8/6          9:29    13:05    28:04    54:59
    no fill, 6 threads           9:15    12:41
    no fill, sparse rail
    vias, 6 threads              8:58    11:52    27:09    56:14    16.0 GB
