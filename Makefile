@@ -69,10 +69,11 @@ check-tools:
 check-model:
 	$(PYTHON) model/check_model.py
 
+# the mutant proofs' inputs in tests/cases/mutants are written by hand, not by the generator
 check-cases:
 	rm -rf build/cases-check
 	$(PYTHON) model/gen_cases.py --folder build/cases-check
-	diff -r build/cases-check tests/cases
+	diff -r --exclude=mutants build/cases-check tests/cases
 
 check-units:
 	bash tests/unit/run_aon.sh verilator
