@@ -424,9 +424,22 @@ fixed shapes common to every window (the M2 rails every 0.27 um, the cell pins a
 M2-to-M5 via stacks every 2.7 um along each rail), and finding which one rules needs a
 run per change at about an hour each on this machine.
 
+Two more trials ran the router at 12 threads on the machine alone, to 30% of the first
+pass. With the database as built, it reached 30% in 5:34 against 9:49 at eight threads
+(whose run shared the machine with other work for part of its first half), at 24.7 GB.
+With the M2-to-M5 via stacks under every other M5 strap taken out (90,326 shapes, no
+longer a working grid), it reached 30% in 5:08 with 4,602 markers against 6,087, so the
+stacks cost about a tenth of the pace:
+
+.. code-block:: text
+
+   12 threads, elapsed          pin access   10%     20%     30%    memory at 30%
+   as built                     5:02         1:30    3:45    5:34   24.7 GB
+   half the via stacks          4:32         1:20    3:24    5:08   23.9 GB
+
 The router runs alone, so the next route uses 12 threads in place of eight (the ECO's
-route too). Its peak at eight threads was 31.5 GB of 48 GB, which leaves room for the
-extra workers. That route has not been run.
+route too). Its peak at eight threads was 31.5 GB of 48 GB. The whole route at 12
+threads has not been run.
 
 Own checks on the global-routed database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
