@@ -77,9 +77,11 @@ Open, as listed in `signoff/pending`:
 - Detailed routing time. Its first pass took 35 minutes on the faster build machine and
   79 on the slower, at eight threads, which puts one `make signoff` beyond a working
   session on the slower machine. Stack samples put most of the router's time in setting
-  up the fixed shapes of each window; fill left for after the route and sparse M1-to-M2
-  rail vias did not change the pace of the first pass and are not in the flow (see the
-  closure record). The route now runs on 12 threads; that route has not been run.
+  up the fixed shapes of each window. Fill left for after the route and sparse M1-to-M2
+  rail vias did not change the pace of the first pass, and half the M2-to-M5 via stacks
+  gained about a tenth, so none of them is in the flow (see the closure record). The
+  route now runs on 12 threads, which reached 30% of the first pass 1.8 times sooner in
+  a trial; the whole route at 12 threads has not been run.
 - Cells are 61,774 against the planned 50,000, at the smallest engine count allowed (see
   the specification, Size).
 
