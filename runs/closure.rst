@@ -421,8 +421,8 @@ The sparse rail vias save memory but no time, and they raise the floorplan's dro
 estimate (VDD 0.55% to 0.72%, VSS 1.22% to 1.34%), where VSS already read 2.13% of the
 2.4% limit at sign-off. Neither change was taken into the flow. The cost lies in the
 fixed shapes common to every window (the M2 rails every 0.27 um, the cell pins and the
-M2-to-M5 via stacks every 2.7 um along each rail), and finding which one rules needs a
-run per change at about an hour each on this machine.
+M2-to-M5 via stacks every 2.7 um along each rail). Of these, only the via stacks could
+be tried on the built database (below).
 
 Two more trials ran the router at 12 threads on the machine alone, to 30% of the first
 pass. With the database as built, it reached 30% in 5:34 against 9:49 at eight threads
