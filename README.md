@@ -10,7 +10,7 @@ ASAP7 at 800 MHz with 11 SRAM macros.
 
 ![Routed layout](runs/routed.png)
 
-Routed design, west to east (die 421.7 um by 87.5 um): always-on west block (red),
+Routed design of the closure run (commit f54674c), west to east (die 421.74 um by 86.94 um): always-on west block (red),
 recombiner, bank 0 (dark green), the six engines (orange) with the gatherer and solve
 control (blue), bank 1 (light green); macros in grey, hold and clock buffers in black.
 
