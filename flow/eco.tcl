@@ -144,10 +144,26 @@ filler_placement $fillers
 puts "supply connections: [connect_supplies]"
 check_supplies
 
-detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+# The router can stop on a pin without an access point (DRT-1231) on a net that the edits did not touch.
+# Its wires go too, and the route starts again; the nets so treated are listed in the report.
+set access_rerouted {}
+for {set attempt 1} {1} {incr attempt} {
+    if {![catch { detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1 } message]} break
+    if {$attempt == 4 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+        error "detailed route of the ECO, attempt $attempt: $message"
+    }
+    set iterm [$block findITerm $pin_name]
+    set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    if {$net eq "NULL" || [set wire [$net getWire]] eq "NULL"} {
+        error "detailed route of the ECO: no routed net at the pin $pin_name without access ($message)"
+    }
+    odb::dbWire_destroy $wire
+    lappend access_rerouted [$net getName]
+}
 save_stage 5_3_eco
 check_antennas -report_file $build/reports/eco_antennas.txt
 
 set out [open $build/reports/eco.txt a]
 puts $out "cells added: [expr {[llength [$block getInsts]] - $cells_before}] (fill included), new cells given a supply: $added, nets rerouted: $rerouted"
+puts $out "nets rerouted again after a pin without access: [llength $access_rerouted] [lsort $access_rerouted]"
 close $out

@@ -21,7 +21,7 @@ PREPARE = $(PYTHON) -B tests/scripts/prepare_gates.py $(CHECK_NETLIST) $(CHECKS)
 	$(if $(and $(CHECK_BREAK),$(2)),--break $(2)) > $(CHECKS)/$(1).log 2>&1 || { cat $(CHECKS)/$(1).log; exit 1; }
 
 .PHONY: own-checks check-scan check-xprop check-isolation check-bist-netlist check-figures check-hold check-ir check-netlist check-activity
-.PHONY: check-views check-mutant-proofs
+.PHONY: check-views check-mutant-proofs ir-maps
 
 own-checks: check-scan check-xprop check-isolation check-bist-netlist check-figures check-hold check-ir
 
@@ -87,6 +87,16 @@ check-ir: $(if $(filter $(WORKLOAD_VCD),$(IR_ACTIVITY)),check-activity)
 		$(OPENROAD) -exit -no_init -threads 4 tests/scripts/ir_drop.tcl > $(CHECKS)/ir/run.log 2>&1; \
 		status=$$?; grep -v "^OpenROAD\|^Features\|^This program\|^Components\|^\[" $(CHECKS)/ir/run.log; \
 		exit $$status
+
+# one small drop map per rail from sign-off's static IR analysis of the last full run, into runs/
+SIGNOFF_IR ?= build/signoff/rockwood/ir
+IR_NETS := VDD VDD_SW VSS
+SUPPLY_VOLTS := 0.7
+ir-maps:
+	@for net in $(IR_NETS); do \
+		test -f $(SIGNOFF_IR)/$$net.voltage.csv || { echo "FAIL no $(SIGNOFF_IR)/$$net.voltage.csv"; exit 1; }; \
+		$(PYTHON) -B tests/scripts/ir_map.py $(SIGNOFF_IR)/$$net.voltage.csv $$net $(SUPPLY_VOLTS) runs/ir_$$net.png || exit 1; \
+	done
 
 # the hand-off views read back as the parent reads them, and the model's port timing against the block's own
 VIEWS ?= $(BUILD)/views
