@@ -88,11 +88,11 @@ check-bench:
 check-early: $(BUILD)/3_place.odb
 	$(SIGNOFF) run signoff/rockwood.toml --early $(BUILD)/3_place.odb --out build/signoff-early
 
-# The full sign-off run: every own check (all of them, even after one fails) and then signoff,
-# whose --record writes runs/signoff.csv. It fails if any of them fails.
+# The full sign-off run: every own check (all of them, even after one fails, four at a time, each one's
+# lines kept together) and then signoff, whose --record writes runs/signoff.csv. It fails if any of them fails.
 SIGNOFF_ARGS ?= -j 10 --record
 signoff: gds
-	status=0; $(MAKE) -k own-checks || status=1; \
+	status=0; $(MAKE) -k -j 4 -O own-checks || status=1; \
 	$(SIGNOFF) run signoff/rockwood.toml $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
