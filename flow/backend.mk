@@ -40,7 +40,12 @@ $(BUILD)/5_3_eco.stamp: flow/eco.tcl $(FLOW_TCL) $(CONSTRAINTS) $(BUILD)/5_2_rou
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco.stamp
 	$(call run_openroad,eco)
 
-$(BUILD)/6_final.stamp: flow/finish.tcl $(FLOW_TCL) $(BUILD)/5_3_eco.odb FORCE
+# The ECO's route runs the router's passes over the whole block again, about as long as the first route.
+# ECO=0 finishes the routed database as the router left it, and sign-off then judges its misses.
+ECO ?= 1
+FINISH_FROM := $(if $(filter 0,$(ECO)),5_2_route,5_3_eco)
+export FINISH_FROM
+$(BUILD)/6_final.stamp: flow/finish.tcl $(FLOW_TCL) $(BUILD)/$(FINISH_FROM).odb FORCE
 	$(stamp)
 $(BUILD)/6_final.odb: $(BUILD)/6_final.stamp
 	$(call run_openroad,finish)

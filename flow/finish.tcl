@@ -3,7 +3,8 @@ source flow/procs.tcl
 set build $::env(BUILD)
 set_thread_count $threads
 
-read_db $build/5_3_eco.odb
+# the ECO's database, or the routed one where the ECO is left out (ECO=0)
+read_db $build/[expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "5_3_eco"}].odb
 read_power_intent
 set block [ord::get_db_block]
 
