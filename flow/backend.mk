@@ -41,10 +41,16 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco.stamp
 	$(call run_openroad,eco)
 
 # The ECO's route runs the router's passes over the whole block again, about as long as the first route.
-# ECO=0 finishes the routed database as the router left it, and sign-off then judges its misses.
+# ECO=vt takes the metal-free ECO instead (slew misses' drivers to SLVT, no new route), and ECO=0 finishes
+# the routed database as the router left it; sign-off then judges their misses.
 ECO ?= 1
-FINISH_FROM := $(if $(filter 0,$(ECO)),5_2_route,5_3_eco)
+FINISH_FROM := $(if $(filter 0,$(ECO)),5_2_route,$(if $(filter vt,$(ECO)),5_3_vt,5_3_eco))
 export FINISH_FROM
+$(BUILD)/5_3_vt.stamp: flow/eco_vt.tcl $(FLOW_TCL) $(CONSTRAINTS) $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef FORCE
+	$(stamp)
+$(BUILD)/5_3_vt.odb: $(BUILD)/5_3_vt.stamp
+	$(call run_openroad,eco_vt)
+
 $(BUILD)/6_final.stamp: flow/finish.tcl $(FLOW_TCL) $(BUILD)/$(FINISH_FROM).odb FORCE
 	$(stamp)
 $(BUILD)/6_final.odb: $(BUILD)/6_final.stamp
