@@ -92,8 +92,8 @@ LEF pin, and every cell supply pin is connected in the netlist with supplies. Th
 models, placed in a parent that holds the block alone, agree with the block's own timing
 on the final database and SPEF (func mode, without driving cell and derates) within
 0.01 ps for setup and hold at fail_data[0], fail_valid and result_ready, and within
-0.6 ps for clock-to-output at fail_ready, result_valid and result_data[0], at every
-corner (measured on the first full pass's final database). The model is slightly early at the outputs because it evaluates the last stage
+0.44 ps for clock-to-output at fail_ready, result_valid and result_data[0], at every
+corner (measured on the fourth closure run's final database, finished without the ECO). The model is slightly early at the outputs because it evaluates the last stage
 against the total load, where the block uses the extracted wire.
 
 Supplies
@@ -128,7 +128,11 @@ The block's static IR drop is held to 2.4% of the supply at the workload, which 
 1.25 times the peak workload, measured from the bump sites. The chip's own drop from
 the package to the bumps adds to it, because drops of the levels add. The chip's grid
 above the bumps therefore gets what remains of the chip's total budget after the
-block's worst rail at 1.25 times (see the release record for the measured figure).
+block's worst rail at 1.25 times. On the fourth closure run's final database, sign-off
+read VSS 2.13%, VDD_SW 1.44% and VDD 0.42% at the workload (the closure record), so the
+worst rail at 1.25 times is about 2.7%, and the chip's grid above the bumps gets what
+remains of its total budget after that. These rest on the requirements' macro power
+estimates.
 
 Power handshake with the board
 ------------------------------

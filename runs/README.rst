@@ -108,3 +108,13 @@ beside this file give the cause and the fix.
      -
      - 36,666 (die)
      - ``closure.rst``
+   * - fourth closure run, routed at 12 threads, finished without the ECO
+     - 0ff87b4
+     - sign-off (SIGNOFF FAIL: clocks, one pin; electrical open)
+     - +0.044
+     - 0
+     - +0.017 (SS), +0.001 (FF)
+     - none
+     - 0
+     - 36,666 (die), 11,130 (cells)
+     - ``closure.rst``

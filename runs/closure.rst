@@ -475,3 +475,125 @@ physical-only cells do not count. With taps left out it reads 53.14% and passes;
 These are global-route figures: the IR figures use global-route placement with no
 signal wires, and the macro power is the requirements' estimate. None of them stands
 for the final database.
+
+Fourth closure run, routed at 12 threads (commit 0ff87b4)
+----------------------------------------------------------
+
+``make signoff`` was started at commit 9d4111d's flow (the router and the ECO's route on
+12 threads) on the build folder of the third closure run. Its stamps hold the content of
+each stage's inputs, and only ``flow/droute.tcl`` had changed, so the run kept the third
+run's global-routed database (itself rebuilt from an empty folder) and began at the
+detailed route. While the router ran, the first ``make`` process was ended (the router
+was left alone) and a second ``make signoff`` at commit 295190f took the routed database
+by its stamps, with the ECO's route able to take out a net whose pin has no access point
+(the router's DRT-1231) and the own checks four at a time.
+
+The route took 3 h 38 min at 12 threads and ended with no marker and no antenna
+violation (peak 36.2 GB of 48 GB):
+
+.. code-block:: text
+
+   pass              markers after   elapsed
+   pin access                         5:08
+   1                 27,226          45:40
+   2                  4,698        1:22:44
+   3                  3,571          52:09
+   4                    193          31:18
+   5 to 8          2, 1, 1, 0         6:09
+   whole route                    3:38:07
+
+The first two passes gave the same markers as the second and third closure runs. At
+eight threads on the faster machine the closure run's route took 3 h 9 min.
+
+The ECO, stopped
+~~~~~~~~~~~~~~~~
+
+On the extracted wires the routed database read setup +43.79 ps, hold -0.91 ps at
+one scan input (in the ECO's own view, where four nets of the clock-gate copies in
+``u_ingest1`` carry no parasitics because their names hold a ``/``) and 71 pins over the
+slew limit. The ECO inserted 62 buffers and resized 23 cells for slew, 94 buffers on 88
+long clock leaf wires and 5 hold buffers, and legalised them with the other 81,522 cells
+locked. Its detailed route then passed over every window again: 40% of its first pass
+in 27 min 23 s, with 2,313 markers from 30% on, at 37.2 GB. At that pace, with the full
+passes that follow, it would have run for hours, so it was stopped, and the run went on
+without it (``make signoff ECO=0``, commit 0ff87b4): the routed database finished as the
+router left it. ``make signoff`` still takes the ECO by default.
+
+Own checks on the final netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every own script passed on ``final.v`` and ``final.odb`` of this run (``make -k -j 4 -O
+own-checks`` inside ``make signoff``):
+
+.. code-block:: text
+
+   utilization at the floorplan: 53.14% (18325.4 of 34487.2 um2), target 53%
+   SLVT cells: 15847 of 76712 (20.7%), limit 35%
+   hold buffers: 9964 in final.odb
+   switched nets reaching always-on logic: 89, not through a clamp: 0
+   isolation_tb PASS
+   chain 0: 1808 flops, pattern out after 1808 cycles
+   chain 6: 905 flops, pattern out after 905 cycles, inverted
+   chain 7: 87 flops, pattern out after 87 cycles, inverted
+   scan_tb PASS
+   xprop_tb PASS
+   BIST 0x00000006 after 1 polls (busy 0, done 1, pass 1, rejected 0), BIST_FAIL 0x000, expected 0x000
+   BIST 0x00000002 after 1 polls (busy 0, done 1, pass 0, rejected 0), BIST_FAIL 0x004, expected 0x004
+   bist_tb PASS
+   net        power_mW   drop_mV  drop_pct  limit_pct  at_1.25x_pct  bumps
+   VDD            0.98      2.87      0.41       2.40          0.51      4
+   VDD_SW        22.00      9.51      1.36       2.40          1.70      7
+   ir: VDD and VDD_SW within 2.4% at the workload (3.0% at 1.25 times)
+
+The own IR script times activity from the gate netlist's workload run and reads the
+macro power from the requirements' estimates (1.5 mW a single-port macro, 1.0 mW a
+1R1W one), so its figures are estimates. Along the end-fed VDD band the worst drop per
+25 um was 1.96 mV (0.28%), at x 69.6 to 94.6 um.
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/rockwood.toml -j 10 --record`` ended SIGNOFF FAIL: 26 checks
+passed, electrical is open (its pending row), and clocks failed on one pin. From its
+report:
+
+.. code-block:: text
+
+   setup/func/SS   pass 0.043787 ns, u_ingest1/region_rs[2] to u_ingest1/_1173_/ENA
+   hold/func/SS    pass 0.017466 ns
+   hold/func/FF    pass 0.000774 ns, u_uf1/group_number[2] to u_uf1/u_col_nodes/u_macro/wdata_in[11]
+   hold/sleep/FF   pass 0.003103 ns
+   slew/func/SS    fail 70 pins over; worst u_gather/_09005_/A2 0.3649 ns (at most 0.32)
+   slew/func/TT    fail 25 pins over; slew/func/FF fail 27 pins over
+   clocks slew/func/TT fail 71.915 ps (at most 60), u_col_map0/u_ram/check_read$_DFF_P_/CLK; 1 of 11846 pins over
+   drop/VSS    pass 2.1259 % (at most 2.4), 14.9 mV at u_recombine/u_choices/u_macro
+   drop/VDD_SW pass 1.4363 % (at most 2.4), 10.1 mV at u_recombine/u_choices/u_macro
+   drop/VDD    pass 0.41857 % (at most 2.4), 2.93 mV at delaybuf_174_core_clk
+   power total pass 58.55 mW on the workload, mode func, corner TT
+   drc, lvs, antenna (N/A: the kit has no antenna rules), grid, macros, parasitics, corners: pass
+
+Both misses are ones that the ECO repairs: slew by buffers and resizing, and the clock
+pin by ``repair_clock_nets`` on leaf wires over 40 um. The IR drop maps of this run are
+``ir_VDD.png``, ``ir_VDD_SW.png`` and ``ir_VSS.png`` beside this file (``make ir-maps``,
+from sign-off's voltage files; blue is no drop, red the rail's worst).
+
+The metal-free ECO
+~~~~~~~~~~~~~~~~~~
+
+Of the 24 drivers behind the slew misses, 21 are RVT AO21x1 gates in engines 1 and 3
+that drive long wires to the gatherer. ASAP7's flavours share outline and pins, so a
+driver can take its SLVT twin on the routed database with no new route.
+``flow/eco_vt.tcl`` (``ECO=vt``) does that, takes back any swap that would break hold,
+and was run on this run's routed database: all 24 drivers swapped, and 71 pins over
+the limit became 27 in its own timing (``reports/eco_vt.txt``). The 27 left are
+scan-enable pins behind the two BUFx16f buffers, whose wires set the slew; they need
+buffers and so a route. ``ECO=vt`` was not taken to sign-off in this session.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff ECO=0`` wrote every view from this run's final database, and ``make
+check-views`` read them back: the LEF and both netlists load in OpenROAD, and the
+Liberty models agree with the block's own timing at every corner within 0.44 ps
+(the largest, clock-to-output at result_data[0]; 0.00 ps for setup and hold at the
+inputs).
