@@ -587,7 +587,11 @@ driver can take its SLVT twin on the routed database with no new route.
 and was run on this run's routed database: all 24 drivers swapped, and 71 pins over
 the limit became 27 in its own timing (``reports/eco_vt.txt``). The 27 left are
 scan-enable pins behind the two BUFx16f buffers, whose wires set the slew; they need
-buffers and so a route. ``ECO=vt`` was not taken to sign-off in this session.
+buffers and so a route. The final database with ``ECO=vt`` (``make gds ECO=vt``) was read
+by ``signoff run signoff/rockwood.toml --only electrical,clocks --out build/signoff-vt``
+only (SIGNOFF PARTIAL): slew 24 pins over at SS and at TT and 27 at FF, worst 357.8 ps at
+``u_analysis/wire1639/A`` (FF), all on those two trees; the clock pin unchanged at 71.9 ps.
+The other checks were not run on it, so the recorded sign-off above is that of ``ECO=0``.
 
 Hand-off views
 ~~~~~~~~~~~~~~

@@ -71,8 +71,9 @@ Open, as listed in `signoff/pending`:
   ECO. 21 RVT AO21x1 gates in engines 1 and 3 drive long wires to the gatherer, and two
   BUFx16f buffers drive scan-enable trees. The ECO repairs them but its route takes
   hours on this machine. The metal-free ECO (`make signoff ECO=vt`, drivers to SLVT, no
-  new route) took the misses to 27 in its own timing, all on the two scan-enable trees;
-  it has not been through sign-off.
+  new route) took the misses to 24 at SS and TT and 27 at FF in sign-off's electrical
+  check, all on the two scan-enable trees (worst 357.8 ps); the other checks were not
+  run on it.
 - Clocks: one clock pin at 71.9 ps against 60 ps at TT, a leaf wire that the ECO's
   clock repair would shorten.
 - Detailed routing time: 3 h 38 min at 12 threads on the slower machine, and the ECO's
