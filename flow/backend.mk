@@ -35,7 +35,7 @@ $(BUILD)/5_2_route.spef.stamp: flow/extract.tcl $(FLOW_TCL) $(BUILD)/5_2_route.o
 $(BUILD)/5_2_route.spef: $(BUILD)/5_2_route.spef.stamp
 	$(call run_openroad,extract)
 
-$(BUILD)/5_3_eco.stamp: flow/eco.tcl $(FLOW_TCL) $(CONSTRAINTS) $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef FORCE
+$(BUILD)/5_3_eco.stamp: flow/eco.tcl $(FLOW_TCL) $(CONSTRAINTS) $(BUILD)/5_3_vt.odb $(BUILD)/5_2_route.spef FORCE
 	$(stamp)
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco.stamp
 	$(call run_openroad,eco)

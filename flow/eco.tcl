@@ -7,7 +7,8 @@ set_thread_count $route_threads
 
 suppress_message STA 1212
 define_corners slow typical fast
-read_db $build/5_2_route.odb
+# the metal-free ECO's database: slew misses' drivers already on their SLVT twins, the wires as routed
+read_db $build/5_3_vt.odb
 foreach {corner kit_corner} {slow SS typical TT fast FF} {
     foreach lib [concat [kit_cell_libs $kit_corner] [kit_macro_libs]] {
         read_liberty -corner $corner $lib
@@ -23,10 +24,22 @@ set ::clock_tree_built 1
 read_constraints func
 time_port_hold
 
-# parasitics of the routed wires, one set of rules for every corner
+# parasitics of the routed wires, one set of rules for every corner; the Vt swaps moved no wire
 foreach corner {slow typical fast} {
     read_spef -corner $corner $build/5_2_route.spef
 }
+
+# The ECO works to limits below sign-off's, since sign-off's extraction reads these nets up to about 1.5%
+# slower than this one (wire1639/A: 347.6 ps there against 342.7 ps here at TT, fourth closure run).
+# Data pins: 310 ps against the 320 ps limit, at every corner. Register clock pins: 62 ps at the slowest
+# corner, about 56 ps at TT against sign-off's 60 ps there; the macros' clock pins are not among them.
+set slew_limit 320.0
+set slew_eco 310.0
+set clock_slew_eco 62.0
+set split_buffer BUFx12f_ASAP7_75t_SL
+set clock_buffer BUFx4f_ASAP7_75t_SL
+# a split's clusters are at most about this far across (um)
+set cluster_span 40.0
 
 proc report_state {title} {
     set report $::build/reports/eco.txt
@@ -43,20 +56,144 @@ proc report_state {title} {
     }
     report_check_types -max_slew -max_capacitance -violators >> $report
 }
-file delete $build/reports/eco.txt
-report_state "routed, before the ECO"
 
-# a clean route passes through unchanged, since any edit costs a detailed route of the whole block
+proc note {text} {
+    set out [open $::build/reports/eco.txt a]
+    puts $out $text
+    close $out
+    puts $text
+}
+
+# nets with a load pin over the ECO's slew limit at any corner, worst first, with their worst slew
+proc slew_nets {} {
+    set_max_transition $::slew_eco [current_design]
+    utl::redirectStringBegin
+    report_check_types -max_slew -violators
+    set text [utl::redirectStringEnd]
+    set_max_transition $::slew_limit [current_design]
+    set nets {}
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+\S+\s+(\S+)\s+-\S+\s+\(VIOLATED\)} $line -> pin slew]} continue
+        set pin [get_pins $pin]
+        if {[get_property $pin direction] ne "input"} continue
+        set net [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName]
+        if {![dict exists $nets $net] || [dict get $nets $net] < $slew} { dict set nets $net $slew }
+    }
+    return $nets
+}
+
+# register clock pins over the ECO's clock slew limit, the macros' left out
+proc clock_pins_over {} {
+    set over {}
+    foreach pin [all_registers -clock_pins] {
+        if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
+        set slew [get_property $pin slew_max]
+        if {$slew > $::clock_slew_eco} { lappend over [list [get_full_name $pin] $slew] }
+    }
+    return [lsort -real -decreasing -index 1 $over]
+}
+
+proc inst_centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set eco_count 0
+proc eco_buffer {master x y from} {
+    set block [ord::get_db_block]
+    set name eco_buf_$::eco_count
+    set net_name eco_net_$::eco_count
+    incr ::eco_count
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    $inst setLocation [expr {$x - $width / 2}] [expr {$y - $height / 2}]
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block $net_name]
+    [$inst findITerm A] connect $from
+    [$inst findITerm Y] connect $net
+    return [list $inst $net]
+}
+
+# A net's loads fall into clusters of at most about cluster_span across (k-means on the cells' centres,
+# seeded west to east), and each cluster takes a buffer at its centre, driven from the net. A net of one
+# cluster, a long wire to a few loads, takes its buffer half way from the driver to the loads.
+proc split_net {net_name} {
+    set net [[ord::get_db_block] findNet $net_name]
+    set driver [driver_of $net]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads [list $iterm {*}[inst_centre [$iterm getInst]]] }
+    }
+    set xs [lmap load $loads { lindex $load 1 }]
+    set ys [lmap load $loads { lindex $load 2 }]
+    set span [to_um [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]]
+    set k [expr {max(1, int(ceil($span / $::cluster_span)))}]
+    set k [expr {min($k, [llength $loads])}]
+    set sorted [lsort -integer -index 1 $loads]
+    set centres {}
+    for {set i 0} {$i < $k} {incr i} {
+        set load [lindex $sorted [expr {int(($i + 0.5) * [llength $sorted] / $k)}]]
+        lappend centres [lrange $load 1 2]
+    }
+    for {set round 0} {$round < 20} {incr round} {
+        set members [lrepeat $k {}]
+        foreach load $loads {
+            lassign $load iterm x y
+            set best 0
+            set best_distance 1e30
+            for {set i 0} {$i < $k} {incr i} {
+                lassign [lindex $centres $i] cx cy
+                set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+                if {$distance < $best_distance} { set best $i; set best_distance $distance }
+            }
+            lset members $best [concat [lindex $members $best] [list $load]]
+        }
+        set moved {}
+        for {set i 0} {$i < $k} {incr i} {
+            set group [lindex $members $i]
+            if {![llength $group]} { lappend moved [lindex $centres $i]; continue }
+            set sx 0; set sy 0
+            foreach load $group { set sx [expr {$sx + [lindex $load 1]}]; set sy [expr {$sy + [lindex $load 2]}] }
+            lappend moved [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
+        }
+        if {$moved eq $centres} break
+        set centres $moved
+    }
+    set made {}
+    for {set i 0} {$i < $k} {incr i} {
+        set group [lindex $members $i]
+        if {![llength $group]} continue
+        lassign [lindex $centres $i] x y
+        if {$k == 1 && $driver ne "NULL"} {
+            lassign [inst_centre [$driver getInst]] dx dy
+            set x [expr {($x + $dx) / 2}]
+            set y [expr {($y + $dy) / 2}]
+        }
+        lassign [eco_buffer $::split_buffer [expr {round($x)}] [expr {round($y)}] $net] inst new_net
+        foreach load $group {
+            set iterm [lindex $load 0]
+            $iterm disconnect
+            $iterm connect $new_net
+        }
+        lappend made "[$inst getName] ([llength $group] loads)"
+    }
+    return "span [format %.1f $span] um, [llength $loads] loads, $k clusters: [join $made {, }]"
+}
+
+file delete $build/reports/eco.txt
+report_state "routed, Vt swaps in, before the ECO"
+
+set slew_misses [slew_nets]
+set clock_misses [clock_pins_over]
 utl::redirectStringBegin
 report_worst_slack -max
 report_worst_slack -min
-report_check_types -max_slew -max_capacitance -violators
 set text [utl::redirectStringEnd]
-set misses [llength [regexp -all -inline -line {worst slack (?:max|min) -|VIOLATED} $text]]
-if {!$misses} {
-    set out [open $build/reports/eco.txt a]
-    puts $out "no miss on the routed design: the ECO changes nothing"
-    close $out
+set timing_misses [llength [regexp -all -inline -line {worst slack (?:max|min) -} $text]]
+note "nets over $slew_eco ps: [dict size $slew_misses], register clock pins over $clock_slew_eco ps: [llength $clock_misses], negative worst slacks: $timing_misses"
+if {![dict size $slew_misses] && ![llength $clock_misses] && !$timing_misses} {
+    note "no miss on the routed design: the ECO changes nothing"
     save_stage 5_3_eco
     exit
 }
@@ -83,15 +220,27 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# tie cells are split at placement: a second split here moved 475 cells and spoiled the wires of their nets
+# A register clock pin over the limit sits at the far end of a long leaf wire (u_col_map0's check_read
+# flop, 44 um from its buffer, on the fourth closure run): it takes a buffer of its own beside it.
+foreach miss $clock_misses {
+    lassign $miss pin_name slew
+    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+    set from [$iterm getNet]
+    lassign [inst_centre [$iterm getInst]] x y
+    lassign [eco_buffer $clock_buffer $x $y $from] inst new_net
+    $iterm disconnect
+    $iterm connect $new_net
+    note "clock pin $pin_name at [format %.1f $slew] ps: [$inst getName] on [$from getName]"
+}
 
-# slew and capacitance against the extracted wires, with a margin, the scan trees included as after the tree
-unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
-
-# leaf wires of some gated branches ran up to 140 um from their buffer, over the 60 ps clock slew limit at TT
-repair_clock_nets -max_wire_length 40
+# A net over the slew limit whose driver is as strong as its flavours go (the two scan-enable trees behind
+# BUFx16f buffers, 54 and 39 loads, on the fourth closure run) is split into clusters.
+dict for {net_name slew} $slew_misses {
+    note "net $net_name at [format %.1f $slew] ps: [split_net $net_name]"
+}
+note "after the edits, on estimated wires for the edited nets:"
+foreach {net_name slew} [slew_nets] { note "  still over $slew_eco ps: $net_name [format %.1f $slew] ps" }
+foreach miss [clock_pins_over] { note "  clock pin still over $clock_slew_eco ps: $miss" }
 
 repair_timing -setup -setup_margin [expr {$setup_margin / 4}] -skip_gate_cloning -verbose
 
@@ -116,9 +265,7 @@ foreach {inst status} $locked {
     $inst setPlacementStatus $status
 }
 check_placement
-set out [open $build/reports/eco.txt a]
-puts $out "cells locked around legalisation: [expr {[llength $locked] / 2}]"
-close $out
+note "cells locked around legalisation: [expr {[llength $locked] / 2}]"
 
 # wires of nets whose pins were added, removed or moved go, and those nets are routed again
 set pins_after [net_pins]
