@@ -8,7 +8,7 @@ rockwood,exceptions,34
 rockwood,hold_slack_ns,0.000774
 rockwood,max_delays_ns,1.25
 rockwood,period_ns,1.25
-rockwood,power_mw,58.547
+rockwood,power_mw,58.5475
 rockwood,setup_slack_ns,0.043787
 rockwood,synth_cells,61774
 rockwood,timed_endpoints,54426
