@@ -195,6 +195,12 @@ a fix in the flow or the RTL and names the run that covers it. The closure recor
        shapes in each window. Fill left for after the route and rail vias at a 0.54 um
        cut pitch did not change the pace of the first pass in a trial on the
        global-routed database and are not taken. The route now runs on 12 threads.
+       The fourth closure run routed in 3 h 38 min at 12 threads with no marker. The
+       targeted ECO of the fifth (21 nets to route) still passed over every window,
+       about 50 min a pass, and held about 3,000 M1 and M2 spacing markers through its
+       second pass, so it was stopped; the router's own check reads the finished
+       route with 280 markers in a 100 um strip that sign-off's DRC does not find.
+       Release 1.0 takes the metal-free ECO; the ECO's route stays open.
    * - L4
      - Hold repair added 9,317 buffers on the first pass and 10,789 on the second,
        about 17% of the cells, and left shift-mode hold at the scan and reset ports

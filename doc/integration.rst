@@ -93,7 +93,7 @@ models, placed in a parent that holds the block alone, agree with the block's ow
 on the final database and SPEF (func mode, without driving cell and derates) within
 0.01 ps for setup and hold at fail_data[0], fail_valid and result_ready, and within
 0.44 ps for clock-to-output at fail_ready, result_valid and result_data[0], at every
-corner (measured on the fourth closure run's final database, finished without the ECO). The model is slightly early at the outputs because it evaluates the last stage
+corner (measured on the fourth closure run's final database, finished without the ECO; release 1.0 differs from it only in 24 drivers swapped to their SLVT twins). The model is slightly early at the outputs because it evaluates the last stage
 against the total load, where the block uses the extracted wire.
 
 Supplies
@@ -128,7 +128,7 @@ The block's static IR drop is held to 2.4% of the supply at the workload, which 
 1.25 times the peak workload, measured from the bump sites. The chip's own drop from
 the package to the bumps adds to it, because drops of the levels add. The chip's grid
 above the bumps therefore gets what remains of the chip's total budget after the
-block's worst rail at 1.25 times. On the fourth closure run's final database, sign-off
+block's worst rail at 1.25 times. On release 1.0's final database, sign-off
 read VSS 2.13%, VDD_SW 1.44% and VDD 0.42% at the workload (the closure record), so the
 worst rail at 1.25 times is about 2.7%, and the chip's grid above the bumps gets what
 remains of its total budget after that. These rest on the requirements' macro power
@@ -232,3 +232,21 @@ and return it inverted.
      - 87
  Memory BIST is started and read through the BIST and
 BIST_FAIL registers of the ring.
+
+Open misses
+-----------
+
+Release 1.0 is not signed off. Sign-off of its final database (the closure record,
+commit 7538116) leaves two checks open, both inside the block and neither at a port:
+
+- 24 scan-enable pins in the analysis domain exceed the 320 ps slew limit at SS and TT
+  (27 at FF, worst 357.8 ps). They sit behind two buffers whose long wires set the slew.
+  Scan enable is held low by case analysis in func and sleep, so this is a slow shift
+  edge, not a timing miss: shift-mode setup holds +809 ps at SS and hold +0.8 ps at FF
+  with these slews.
+- One register clock pin (u_col_map0's check_read flop) has a 71.9 ps clock slew at TT
+  against 60 ps. Setup and hold pass at every corner with it.
+
+Both are mended by the targeted ECO in the flow (one buffer beside the clock pin, six
+buffers splitting the two scan-enable trees), whose detailed route does not yet finish.
+The port timing, the views and the IR figures above do not depend on them.

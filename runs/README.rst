@@ -118,3 +118,23 @@ beside this file give the cause and the fix.
      - 0
      - 36,666 (die), 11,130 (cells)
      - ``closure.rst``
+   * - fifth closure run: targeted ECO (21 nets to route)
+     - 73787f7
+     - ECO detailed route, two passes (3,019 markers, about 50 min a pass); stopped
+     - +0.044 (before the ECO)
+     - 0
+     - -0.001 (own view, one scan input; one hold buffer added)
+     -
+     - 3,019 (router)
+     - 36,666 (die)
+     - ``closure.rst``
+   * - release 1.0: fourth run's route with the metal-free ECO (``ECO=vt``)
+     - 7538116
+     - sign-off (SIGNOFF OPEN: electrical 24 pins, clocks one pin)
+     - +0.044
+     - 0
+     - +0.017 (SS), +0.001 (FF)
+     - none
+     - 0
+     - 36,666 (die), 11,130 (cells)
+     - ``closure.rst``

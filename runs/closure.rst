@@ -601,3 +601,110 @@ check-views`` read them back: the LEF and both netlists load in OpenROAD, and th
 Liberty models agree with the block's own timing at every corner within 0.44 ps
 (the largest, clock-to-output at result_data[0]; 0.00 ps for setup and hold at the
 inputs).
+
+Fifth closure run: the targeted ECO, and release 1.0 on the metal-free ECO (commit 7538116)
+--------------------------------------------------------------------------------------------
+
+This run started from the fourth run's routed database (``5_2_route``) and its
+metal-free ECO (``5_3_vt``), both kept in the build folder by their content stamps.
+
+The targeted ECO
+~~~~~~~~~~~~~~~~
+
+After the metal-free ECO only two kinds of miss were left, so ``flow/eco.tcl``
+(``ECO=1``, commit 73787f7) was cut down to the edits that they need, on the Vt-swapped
+database with the routed wires' parasitics. It works to limits below sign-off's, since
+sign-off's extraction reads these nets up to about 1.5% slower than the flow's
+(``u_analysis/wire1639/A``: 347.6 ps there, 342.7 ps here, at TT):
+
+- A register clock pin over 62 ps at the slowest corner (about 56 ps at TT, against
+  sign-off's 60 ps) takes a buffer of its own beside it, driven from its net. Two pins:
+  ``u_col_map0/u_ram/check_read`` (80.0 ps), at the far end of a 44 um leaf wire from a
+  BUFx6f whose other seven loads sit beside it, and engine 3's ``target_q[4]`` (72.9 ps).
+  The macros' clock pins (at most 66.6 ps at SS) are not among the pins that sign-off
+  counts.
+- A net with a load pin over 310 ps at any corner is split: its loads fall into
+  clusters at most about 40 um across, each behind a BUFx12f at its centre, and a net
+  with one cluster takes its buffer half way from the driver. Five nets: the two
+  scan-enable trees (54 loads in two clusters, 39 loads in four), ``col_update_id[1]``
+  (two clusters) and two engine-to-gatherer wires (one buffer each). ``repair_design``
+  was tried first, in an interactive session on the same database: it resized two
+  cells, added no buffer and left the trees over the limit, so it is not used.
+- Setup needed nothing; hold repair added one buffer.
+
+From ``reports/eco.txt``:
+
+.. code-block:: text
+
+   nets over 310.0 ps: 5, register clock pins over 62.0 ps: 2, negative worst slacks: 1
+   clock pin u_analysis/u_col_map0/u_ram/check_read$_DFF_P_/CLK at 80.0 ps: eco_buf_0 on net1888
+   clock pin u_analysis/g_engine[3].u_engine/target_q[4]$_DFF_P_/CLK at 72.9 ps: eco_buf_1 on net1891
+   net u_analysis/net1641 at 357.8 ps: span 63.3 um, 54 loads, 2 clusters: eco_buf_2 (25 loads), eco_buf_3 (29 loads)
+   net u_analysis/net2004 at 331.4 ps: span 135.3 um, 39 loads, 4 clusters: eco_buf_4 (8 loads), eco_buf_5 (11 loads), eco_buf_6 (17 loads), eco_buf_7 (3 loads)
+   after the edits, on estimated wires for the edited nets:   (no net or clock pin listed)
+   cells locked around legalisation: 81545
+
+Twelve buffers and one hold buffer were placed with every other cell locked; the
+wires of 8 nets were taken out, so that 21 nets were left to route. The router's
+first pass routes only nets without wires, but it still works every window of the
+block:
+
+.. code-block:: text
+
+   pass   markers after   elapsed   of which
+   0      3,367           49:15     metal spacing M1 1,145, M2 1,875; short 157; other 190
+   1      3,019           52:45     metal spacing M1 1,145, M2 1,856; short 4; other 14
+   peak memory 41.1 GB of 47 GB; stopped in pass 2
+
+The M1 count did not move in the second pass, so those markers are not ones that the
+router can rip up. What was read to find their source, with the router's own check
+(``drt::check_drc``) on the strip from x 100 um to x 200 um, where three of the ECO's
+buffers stand:
+
+.. code-block:: text
+
+   database                                         markers in the strip
+   5_2_route (the route ended with none)            280: 186 EOL keep-out, 43 metal spacing (M2, M3),
+                                                         22 corner spacing, 22 end-of-line, 7 min width
+   5_3_vt (Vt swaps)                                280, the same
+   5_2_route with the fill taken out and placed     280, the same (the fill differs from the route's
+     again                                               in 100 of 414,948 cells, by flavour only)
+   the ECO's database before its route              280, the same
+     (buffers placed, 8 nets' wires taken out)
+
+So the router reads its own finished wires with markers that sign-off's DRC does not
+find (it passed on these wires), and neither the Vt swaps, the fill nor the ECO's
+placement adds any. The 3,000 M1 and M2 spacing markers arise in the ECO's route
+itself. Not yet tried: its track assignment laid 360,825 vertical and 273,251
+horizontal wires, as many as on a full route, so every net's guide is assigned; the
+next attempt keeps the guides of the 21 nets only, so that the assignment and the
+router's windows see just them. The ECO was stopped, and ``make signoff`` now takes
+the metal-free ECO by default (``ECO ?= vt``, commit 7538116).
+
+A whole-block run of the router's check on the ECO's database was ended by the
+machine's memory limit (36 GB, beside sign-off), so the counts above are of the strip.
+
+Sign-off of the metal-free ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff ECO=vt`` ran every own script (all passed; utilization 53.14%, SLVT
+15,871 of 76,712 cells, 20.7%, 9,964 hold buffers, scan, four-state, isolation, BIST
+with the planted fault, own IR) and then ``signoff run signoff/rockwood.toml -j 10
+--record``:
+
+.. code-block:: text
+
+   SIGNOFF OPEN rockwood (not signed off): 26 passed; open: clocks, electrical
+   setup/func/SS   0.043787 ns   hold/func/FF   0.000774 ns   (every mode and corner passes)
+   slew/func/SS    fail 24 pins over; worst u_analysis/wire1639/A 0.3378 ns (at most 0.32)
+   slew/func/TT    fail 24 pins over; worst u_analysis/wire1639/A 0.3427 ns
+   slew/func/FF    fail 27 pins over; worst u_analysis/wire1639/A 0.3578 ns
+   clocks slew/func/TT fail 71.915 ps (at most 60), u_analysis/u_col_map0/u_ram/check_read$_DFF_P_/CLK; 1 of 11846 pins over
+   drop/VSS 2.1259 %, drop/VDD_SW 1.4363 %, drop/VDD 0.41857 % (at most 2.4)
+   power total 58.55 mW on the workload, mode func, corner TT
+   drc deck: ran 258 rules, pass; lvs, grid, macros, parasitics, routing, rtl: pass
+
+Against the fourth run's record (``ECO=0``) the slew misses at SS fell from 70 pins to
+24; timing, IR and power are unchanged. This is the database of release 1.0. Both
+misses stay in ``signoff/pending``. The IR maps beside this file and ``routed.png``
+are from this run.
