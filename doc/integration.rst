@@ -93,7 +93,7 @@ models, placed in a parent that holds the block alone, agree with the block's ow
 on the final database and SPEF (func mode, without driving cell and derates) within
 0.01 ps for setup and hold at fail_data[0], fail_valid and result_ready, and within
 0.44 ps for clock-to-output at fail_ready, result_valid and result_data[0], at every
-corner (measured on the fourth closure run's final database, finished without the ECO; release 1.0 differs from it only in 24 drivers swapped to their SLVT twins). The model is slightly early at the outputs because it evaluates the last stage
+corner (measured on release 1.0's final database with ``make handoff`` and ``make check-views``, commit 7538116). The model is slightly early at the outputs because it evaluates the last stage
 against the total load, where the block uses the extracted wire.
 
 Supplies

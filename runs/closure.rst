@@ -708,3 +708,12 @@ Against the fourth run's record (``ECO=0``) the slew misses at SS fell from 70 p
 24; timing, IR and power are unchanged. This is the database of release 1.0. Both
 misses stay in ``signoff/pending``. The IR maps beside this file and ``routed.png``
 are from this run.
+
+Hand-off views of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` wrote every view from release 1.0's final database, and ``make
+check-views`` read them back: the LEF with ``rockwood.v`` and with
+``rockwood_supplies.v`` loads in OpenROAD, and the Liberty models agree with the
+block's own timing at every corner within 0.44 ps (clock-to-output at result_data[0];
+0.00 ps for setup and hold at the inputs).

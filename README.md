@@ -60,7 +60,7 @@ The run record is [runs/closure.rst](runs/closure.rst); every run is listed in
 | memory BIST on the netlist | pass, planted fault reported | pass; the planted stuck bit reads BIST_FAIL 0x004 | release 1.0, `make check-bist-netlist` |
 | own IR at 1.25 times the workload | 3% | VDD 0.51%, VDD_SW 1.70% (estimates: macro power from the requirements) | release 1.0, `make check-ir` |
 | utilization, SLVT share, hold buffers | 53% at the floorplan, SLVT at most 35% | 53.14%, 20.7% (15,871 of 76,712), 9,964 hold buffers | release 1.0, `make check-figures`, `make check-hold` |
-| hand-off views | read back | LEF and netlists load; Liberty models within 0.44 ps of the block | fourth closure run, `make check-views` |
+| hand-off views | read back | LEF and netlists load; Liberty models within 0.44 ps of the block | release 1.0, `make check-views` |
 
 The RTL is frozen. Its only change since the freeze is the reset of the gatherer's
 collect counter, whose reason is the four-state miss (see the closure record).
