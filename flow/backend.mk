@@ -40,12 +40,11 @@ $(BUILD)/5_3_eco.stamp: flow/eco.tcl $(FLOW_TCL) $(CONSTRAINTS) $(BUILD)/5_3_vt.
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco.stamp
 	$(call run_openroad,eco)
 
-# ECO=1 takes the targeted ECO (flow/eco.tcl): a few buffers on the Vt-swapped database and a route of the nets
-# they touch. Its router still passes over every window, about 50 min a pass at 12 threads, and held about 3,000
-# M1 and M2 spacing markers through its second pass, so it does not yet finish. ECO=vt, the default, takes the
-# metal-free ECO (slew misses' drivers to SLVT, no new route), and ECO=0 finishes the routed database as the
-# router left it; sign-off then judges their misses.
-ECO ?= vt
+# ECO=1, the default, takes the targeted ECO (flow/eco.tcl): a few buffers on the Vt-swapped database and a route of only the
+# nets they touch, every other net held as fixed metal. ECO=vt takes the metal-free ECO (slew misses' drivers
+# to SLVT, no new route), and ECO=0 finishes the routed database as the router left it; sign-off then judges
+# their misses.
+ECO ?= 1
 FINISH_FROM := $(if $(filter 0,$(ECO)),5_2_route,$(if $(filter vt,$(ECO)),5_3_vt,5_3_eco))
 export FINISH_FROM
 $(BUILD)/5_3_vt.stamp: flow/eco_vt.tcl $(FLOW_TCL) $(CONSTRAINTS) $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef FORCE

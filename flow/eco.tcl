@@ -291,26 +291,105 @@ filler_placement $fillers
 puts "supply connections: [connect_supplies]"
 check_supplies
 
-# The router can stop on a pin without an access point (DRT-1231) on a net that the edits did not touch.
-# Its wires go too, and the route starts again; the nets so treated are listed in the report.
-set access_rerouted {}
-for {set attempt 1} {1} {incr attempt} {
-    if {![catch { detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1 } message]} break
-    if {$attempt == 4 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
-        error "detailed route of the ECO, attempt $attempt: $message"
+# The router takes only the nets that the edits changed. Given the whole block, it passes over every window
+# (about 50 min a pass at 12 threads) and held about 3,000 M1 and M2 spacing markers through its second pass.
+# So every other routed net is held for the route: its wires become special wires of the same shapes, which
+# the router keeps as fixed metal and routes around, its guides go, and its pins are disconnected for the route
+# (with them connected to a special net, the router's pin-access writer stops on signal 11 at the end of the
+# route). After the route the special wires go, and each held net takes back its pins and its own wire, which
+# was kept detached and unchanged.
+proc hold_routed_nets {} {
+    set held {}
+    set shapes 0
+    set misplaced 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [set wire [$net getWire]] eq "NULL"} continue
+        set swire [odb::dbSWire_create $net ROUTED]
+        set paths [odb::dbWirePathItr]
+        $paths begin $wire
+        set path [odb::dbWirePath]
+        set path_shape [odb::dbWirePathShape]
+        while {[$paths getNextPath $path]} {
+            while {[$paths getNextShape $path_shape]} {
+                set shape [odb::dbWirePathShape_shape_get $path_shape]
+                if {[$shape isVia]} {
+                    set point [odb::dbWirePathShape_point_get $path_shape]
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} { set via [$shape getVia] }
+                    set box [odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE]
+                    # the special via must cover exactly the routed one
+                    if {[$box xMin] != [$shape xMin] || [$box yMin] != [$shape yMin]
+                        || [$box xMax] != [$shape xMax] || [$box yMax] != [$shape yMax]} {
+                        incr misplaced
+                    }
+                } else {
+                    odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+                        [$shape xMax] [$shape yMax] NONE
+                }
+                incr shapes
+            }
+        }
+        set iterms [$net getITerms]
+        foreach iterm $iterms { $iterm disconnect }
+        $net clearGuides
+        $wire detach
+        $net setSpecial
+        lappend held $net $wire $swire $iterms
     }
-    set iterm [$block findITerm $pin_name]
-    set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
-    if {$net eq "NULL" || [set wire [$net getWire]] eq "NULL"} {
-        error "detailed route of the ECO: no routed net at the pin $pin_name without access ($message)"
-    }
-    odb::dbWire_destroy $wire
-    lappend access_rerouted [$net getName]
+    if {$misplaced} { error "holding the routed nets: $misplaced special vias do not cover their routed vias" }
+    note "nets held for the route: [expr {[llength $held] / 4}] with $shapes shapes"
+    return $held
 }
+
+proc release_held_nets {held} {
+    foreach {net wire swire iterms} $held {
+        odb::dbSWire_destroy $swire
+        $net clearSpecial
+        foreach iterm $iterms { $iterm connect $net }
+        $wire attach $net
+    }
+}
+
+set to_route {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getGuides]]} { lappend to_route [$net getName] }
+}
+note "nets to route: [llength $to_route] ([lsort $to_route])"
+set held [hold_routed_nets]
+file delete {*}[glob -nocomplain $build/reports/eco_drc.rpt*]
+set route_start [clock seconds]
+detailed_route -output_drc $build/reports/eco_drc.rpt -drc_report_iter_step 1 -verbose 1
+set route_time [expr {[clock seconds] - $route_start}]
+release_held_nets $held
+
+# every net of two pins or more has a wire again, and the router's last pass left no marker
+set unrouted {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { lappend unrouted [$net getName] }
+}
+if {[llength $unrouted]} { error "after the ECO's route, nets without a wire: $unrouted" }
+set markers 0
+if {[file exists $build/reports/eco_drc.rpt]} {
+    set file [open $build/reports/eco_drc.rpt]
+    set markers [regexp -all {violation type:} [read $file]]
+    close $file
+} else {
+    error "the ECO's route wrote no marker report"
+}
+set passes {}
+foreach report [lsort -dictionary [glob -nocomplain $build/reports/eco_drc.rpt-*.rpt]] {
+    set file [open $report]
+    lappend passes [regexp -all {violation type:} [read $file]]
+    close $file
+}
+# the router writes a report from its second pass on (-1 is the second pass); the first pass's count is in the log
+note "ECO route: markers after passes 2 to [expr {[llength $passes] + 1}]: [join $passes {, }]"
+note "ECO route: [llength $to_route] nets in [expr {$route_time / 60}] min [expr {$route_time % 60}] s at $route_threads threads, $markers markers after its last pass"
+if {$markers} { error "the ECO's route ended with $markers markers" }
 save_stage 5_3_eco
 check_antennas -report_file $build/reports/eco_antennas.txt
 
 set out [open $build/reports/eco.txt a]
 puts $out "cells added: [expr {[llength [$block getInsts]] - $cells_before}] (fill included), new cells given a supply: $added, nets rerouted: $rerouted"
-puts $out "nets rerouted again after a pin without access: [llength $access_rerouted] [lsort $access_rerouted]"
 close $out
