@@ -35,16 +35,18 @@ $(BUILD)/5_2_route.spef.stamp: flow/extract.tcl $(FLOW_TCL) $(BUILD)/5_2_route.o
 $(BUILD)/5_2_route.spef: $(BUILD)/5_2_route.spef.stamp
 	$(call run_openroad,extract)
 
-$(BUILD)/5_3_eco.stamp: flow/eco.tcl $(FLOW_TCL) $(CONSTRAINTS) $(BUILD)/5_3_vt.odb $(BUILD)/5_2_route.spef FORCE
+$(BUILD)/5_3_eco.stamp: flow/eco.tcl flow/eco_route.tcl flow/eco_check.tcl $(FLOW_TCL) $(CONSTRAINTS) $(BUILD)/5_3_vt.odb $(BUILD)/5_2_route.spef FORCE
 	$(stamp)
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco.stamp
 	$(call run_openroad,eco)
 
-# ECO=1, the default, takes the targeted ECO (flow/eco.tcl): a few buffers on the Vt-swapped database and a route of only the
-# nets they touch, every other net held as fixed metal. ECO=vt takes the metal-free ECO (slew misses' drivers
-# to SLVT, no new route), and ECO=0 finishes the routed database as the router left it; sign-off then judges
-# their misses.
-ECO ?= 1
+# ECO=1 takes the targeted ECO (flow/eco.tcl): a few buffers on the Vt-swapped database and a route of only the
+# nets they touch, every other net held as fixed metal, in rounds until the router's own check finds no corner
+# marker against the held metal. On the fifth closure run's edits it did not converge in six rounds (markers
+# at a macro's pin edge), so the stage stops with an error. ECO=vt, the default, takes the metal-free ECO
+# (slew misses' drivers to SLVT, no new route), and ECO=0 finishes the routed database as the router left it;
+# sign-off then judges their misses.
+ECO ?= vt
 FINISH_FROM := $(if $(filter 0,$(ECO)),5_2_route,$(if $(filter vt,$(ECO)),5_3_vt,5_3_eco))
 export FINISH_FROM
 $(BUILD)/5_3_vt.stamp: flow/eco_vt.tcl $(FLOW_TCL) $(CONSTRAINTS) $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef FORCE

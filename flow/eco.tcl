@@ -291,104 +291,68 @@ filler_placement $fillers
 puts "supply connections: [connect_supplies]"
 check_supplies
 
-# The router takes only the nets that the edits changed. Given the whole block, it passes over every window
-# (about 50 min a pass at 12 threads) and held about 3,000 M1 and M2 spacing markers through its second pass.
-# So every other routed net is held for the route: its wires become special wires of the same shapes, which
-# the router keeps as fixed metal and routes around, its guides go, and its pins are disconnected for the route
-# (with them connected to a special net, the router's pin-access writer stops on signal 11 at the end of the
-# route). After the route the special wires go, and each held net takes back its pins and its own wire, which
-# was kept detached and unchanged.
-proc hold_routed_nets {} {
-    set held {}
-    set shapes 0
-    set misplaced 0
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial] || [set wire [$net getWire]] eq "NULL"} continue
-        set swire [odb::dbSWire_create $net ROUTED]
-        set paths [odb::dbWirePathItr]
-        $paths begin $wire
-        set path [odb::dbWirePath]
-        set path_shape [odb::dbWirePathShape]
-        while {[$paths getNextPath $path]} {
-            while {[$paths getNextShape $path_shape]} {
-                set shape [odb::dbWirePathShape_shape_get $path_shape]
-                if {[$shape isVia]} {
-                    set point [odb::dbWirePathShape_point_get $path_shape]
-                    set via [$shape getTechVia]
-                    if {$via eq "NULL"} { set via [$shape getVia] }
-                    set box [odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE]
-                    # the special via must cover exactly the routed one
-                    if {[$box xMin] != [$shape xMin] || [$box yMin] != [$shape yMin]
-                        || [$box xMax] != [$shape xMax] || [$box yMax] != [$shape yMax]} {
-                        incr misplaced
-                    }
-                } else {
-                    odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
-                        [$shape xMax] [$shape yMax] NONE
-                }
-                incr shapes
-            }
-        }
-        set iterms [$net getITerms]
-        foreach iterm $iterms { $iterm disconnect }
-        $net clearGuides
-        $wire detach
-        $net setSpecial
-        lappend held $net $wire $swire $iterms
-    }
-    if {$misplaced} { error "holding the routed nets: $misplaced special vias do not cover their routed vias" }
-    note "nets held for the route: [expr {[llength $held] / 4}] with $shapes shapes"
-    return $held
-}
-
-proc release_held_nets {held} {
-    foreach {net wire swire iterms} $held {
-        odb::dbSWire_destroy $swire
-        $net clearSpecial
-        foreach iterm $iterms { $iterm connect $net }
-        $wire attach $net
-    }
-}
-
+# The nets that the edits changed are routed in rounds, each in a session of its own (flow/eco_route.tcl),
+# with every other routed net held as fixed metal. The router does not check corner-to-corner spacing against
+# held metal, so after each round its own check runs over the routed nets' areas (flow/eco_check.tcl), and
+# each net in a corner marker, the held neighbour too, is routed again in the next round, so that the router
+# sees both. Blockages over the markers were tried first: the hold buffer's net then found no clean way into
+# its pin.
 set to_route {}
 foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getGuides]]} { lappend to_route [$net getName] }
 }
 note "nets to route: [llength $to_route] ([lsort $to_route])"
-set held [hold_routed_nets]
-file delete {*}[glob -nocomplain $build/reports/eco_drc.rpt*]
-set route_start [clock seconds]
-detailed_route -output_drc $build/reports/eco_drc.rpt -drc_report_iter_step 1 -verbose 1
-set route_time [expr {[clock seconds] - $route_start}]
-release_held_nets $held
-
-# every net of two pins or more has a wire again, and the router's last pass left no marker
-set unrouted {}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { lappend unrouted [$net getName] }
+proc write_lines {path lines} {
+    set out [open $path w]
+    foreach line $lines { puts $out $line }
+    close $out
 }
-if {[llength $unrouted]} { error "after the ECO's route, nets without a wire: $unrouted" }
-set markers 0
-if {[file exists $build/reports/eco_drc.rpt]} {
-    set file [open $build/reports/eco_drc.rpt]
-    set markers [regexp -all {violation type:} [read $file]]
+save_stage 5_3_eco_edit
+file delete $build/eco_route_seconds.txt
+set reroute {}
+set checked $to_route
+set input $build/5_3_eco_edit.odb
+for {set round 1} {1} {incr round} {
+    write_lines $build/eco_reroute.txt $reroute
+    set ::env(ECO_ROUND) $round
+    set ::env(ECO_IN) $input
+    set ::env(ECO_OUT) $build/5_3_eco_round$round.odb
+    set ::env(ECO_REROUTE) $build/eco_reroute.txt
+    if {[catch { exec openroad -exit -no_init flow/eco_route.tcl > $build/logs/eco_route_$round.log 2>@1 } message]} {
+        error "the ECO's route, round $round, failed (logs/eco_route_$round.log): [string range $message 0 400]"
+    }
+    write_lines $build/eco_nets.txt $checked
+    set ::env(ECO_IN) $build/5_3_eco_round$round.odb
+    set ::env(ECO_NETS) $build/eco_nets.txt
+    set ::env(ECO_MARKERS) $build/eco_markers_$round.txt
+    file delete $build/eco_markers_$round.txt
+    if {[catch { exec openroad -exit -no_init flow/eco_check.tcl > $build/logs/eco_check_$round.log 2>@1 } message]} {
+        error "the router's check after round $round failed (logs/eco_check_$round.log): [string range $message 0 400]"
+    }
+    set file [open $build/eco_markers_$round.txt]
+    set found [lsearch -all -inline -not [split [read $file] \n] {}]
     close $file
-} else {
-    error "the ECO's route wrote no marker report"
+    note "router's check over [llength $checked] routed nets after round $round: [llength $found] markers"
+    set input $build/5_3_eco_round$round.odb
+    if {![llength $found]} break
+    if {$round == 6} { error "corner markers against held metal left after six rounds: $found" }
+    set reroute {}
+    foreach marker $found {
+        lassign $marker name type layer mx0 my0 mx1 my1 srcs
+        note "  $type on $layer at ($mx0, $my0) - ($mx1, $my1): $srcs"
+        foreach src [split $srcs] {
+            if {![regexp {^net:(.+)$} $src -> net_name]} continue
+            if {$net_name ni $reroute} { lappend reroute $net_name }
+            if {$net_name ni $checked} { lappend checked $net_name }
+        }
+    }
 }
-set passes {}
-foreach report [lsort -dictionary [glob -nocomplain $build/reports/eco_drc.rpt-*.rpt]] {
-    set file [open $report]
-    lappend passes [regexp -all {violation type:} [read $file]]
-    close $file
-}
-# the router writes a report from its second pass on (-1 is the second pass); the first pass's count is in the log
-note "ECO route: markers after passes 2 to [expr {[llength $passes] + 1}]: [join $passes {, }]"
-note "ECO route: [llength $to_route] nets in [expr {$route_time / 60}] min [expr {$route_time % 60}] s at $route_threads threads, $markers markers after its last pass"
-if {$markers} { error "the ECO's route ended with $markers markers" }
-save_stage 5_3_eco
-check_antennas -report_file $build/reports/eco_antennas.txt
+set file [open $build/eco_route_seconds.txt]
+set route_time [tcl::mathop::+ {*}[read $file]]
+close $file
+note "ECO route: [llength $to_route] nets and [expr {[llength $checked] - [llength $to_route]}] held neighbours in $round rounds, [expr {$route_time / 60}] min [expr {$route_time % 60}] s of routing at 12 threads, no marker left in the router's check of the routed nets"
+file rename -force $input $build/5_3_eco.odb
+foreach path [glob -nocomplain $build/5_3_eco_round*.odb] { file delete $path }
 
 set out [open $build/reports/eco.txt a]
 puts $out "cells added: [expr {[llength [$block getInsts]] - $cells_before}] (fill included), new cells given a supply: $added, nets rerouted: $rerouted"
