@@ -200,7 +200,12 @@ a fix in the flow or the RTL and names the run that covers it. The closure recor
        about 50 min a pass, and held about 3,000 M1 and M2 spacing markers through its
        second pass, so it was stopped; the router's own check reads the finished
        route with 280 markers in a 100 um strip that sign-off's DRC does not find.
-       Release 1.0 takes the metal-free ECO; the ECO's route stays open.
+       Release 1.0 takes the metal-free ECO. The sixth closure run routed the ECO's
+       21 nets alone, every other net held as fixed metal, in 6 min 31 s with 14 GB,
+       and sign-off read both misses mended, but the router does not check corner
+       spacing against held metal: 8 corner markers, and six rounds of routing the
+       nets in them again did not converge at a macro pin edge. The ECO's route stays
+       open.
    * - L4
      - Hold repair added 9,317 buffers on the first pass and 10,789 on the second,
        about 17% of the cells, and left shift-mode hold at the scan and reset ports

@@ -248,5 +248,7 @@ commit 7538116) leaves two checks open, both inside the block and neither at a p
   against 60 ps. Setup and hold pass at every corner with it.
 
 Both are mended by the targeted ECO in the flow (one buffer beside the clock pin, six
-buffers splitting the two scan-enable trees), whose detailed route does not yet finish.
+buffers splitting the two scan-enable trees): with its nets routed against the rest of
+the metal held fixed, sign-off read no slew miss and a 36.3 ps clock slew, but the route
+left 8 corner-spacing markers, so that database is not released.
 The port timing, the views and the IR figures above do not depend on them.

@@ -138,3 +138,23 @@ beside this file give the cause and the fix.
      - 0
      - 36,666 (die), 11,130 (cells)
      - ``closure.rst``
+   * - sixth closure run: targeted ECO routed against held metal (``ECO=1``)
+     - c4ba664
+     - sign-off (SIGNOFF FAIL: drc and routing, 8 corner-spacing markers; electrical and clocks clean)
+     - +0.045
+     - 0
+     - +0.017 (SS), +0.001 (FF)
+     - none
+     - 8 (corner spacing)
+     - 36,666 (die)
+     - ``closure.rst``
+   * - sixth closure run: ECO route in rounds
+     - 5f5be6a
+     - ECO route, six rounds (8, 7, 3, 3, 9 corner markers after rounds 1 to 5); stopped
+     -
+     -
+     -
+     -
+     - 1 to 4 (router, round 6)
+     - 36,666 (die)
+     - ``closure.rst``

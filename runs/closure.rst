@@ -717,3 +717,106 @@ check-views`` read them back: the LEF with ``rockwood.v`` and with
 ``rockwood_supplies.v`` loads in OpenROAD, and the Liberty models agree with the
 block's own timing at every corner within 0.44 ps (clock-to-output at result_data[0];
 0.00 ps for setup and hold at the inputs).
+
+Sixth closure run: the targeted ECO routed against held metal (commits c4ba664, 5f5be6a)
+-----------------------------------------------------------------------------------------
+
+This run started from the same kept databases (``5_2_route``, ``5_3_vt``). Its ECO edits
+are those of the fifth run, to the last cell (twelve buffers, one hold buffer, 21 nets
+to route); only the route changed.
+
+Held nets
+~~~~~~~~~
+
+``flow/eco.tcl`` at commit c4ba664 routed only the 21 nets. Every other routed net
+(78,210 nets, 1,569,409 shapes) was held for the route: its wire shapes were copied to
+special wires of the same shapes, which the router keeps as fixed metal, its guides were
+cleared, its pins were disconnected, and its own wire was detached. After the route the
+special wires went and each held net took back its pins and its wire, unchanged. Two
+things were seen on the way, in trial sessions on the fifth run's pre-route database:
+
+- With the held nets' pins left connected, the route finished (no marker) and the
+  router then stopped on signal 11 in its pin-access writer
+  (``drt::io::Writer::updateDbAccessPoints``, ``odb::dbITerm::setAccessPoint``). With the
+  pins disconnected it ends normally.
+- The router keeps the design that it read first for the rest of a session. A
+  ``drt::check_drc`` before a second ``detailed_route`` in one session made that route
+  read every net as routed metal (10% of the first pass in 3 min 24 s, against 2 min 31 s
+  for the whole pass). Each route and each check therefore runs in a session of its own
+  (commit 5f5be6a).
+
+From ``reports/eco.txt`` and the router's log (12 threads):
+
+.. code-block:: text
+
+   nets held for the route: 78210 with 1569409 shapes
+   pass 0: 193 markers; after passes 2 to 6: 18, 16, 2, 2, 0
+   ECO route: 21 nets in 6 min 31 s at 12 threads (7 min 27 s beside a CI run)
+   peak resident memory of a trial route session 14.2 GB (the whole-block route: 41.1 GB)
+   the whole ECO stage, edits and route: 16 min
+
+Sign-off of the routed ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff ECO=1`` at commit c4ba664 ran every own script (all passed) and ``signoff
+run signoff/rockwood.toml -j 10 --record``. A ``--only electrical,clocks`` run beside it
+read both checks clean apart from the pending rows, which were then emptied; the full run
+had already read them:
+
+.. code-block:: text
+
+   SIGNOFF FAIL rockwood (not signed off): 24 passed; failed: routing, drc, clocks, electrical
+   electrical  slew/func/SS 0 pins over; worst u_analysis/u_gather/_08917_/A2 0.3097 ns (at most 0.32)
+               slew/func/TT 0 pins over, worst 0.3 ns; slew/func/FF 0 pins over, worst 0.3055 ns
+               fail pending/*: nothing fails under the pending row rockwood:electrical:*: remove the row
+   clocks      slew/func/TT 36.324 ps (at most 60); 0 of 11846 pins over
+               fail pending/*: nothing fails under the pending row rockwood:clocks:*: remove the row
+   slack       setup/func/SS 0.044961 ns, hold 0.001299 ns at FF (every mode and corner passes)
+   drc         fail rule/M2.S.6: 1 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (375.37, 50.32);
+               the deck ran on 78 of the die's 387 windows
+   routing     fail rules/Corner_Spacing/M2 1, M3 6, M4 1: net12304 and u_analysis/u_uf1/_0223_ at 375.365 50.319 um,
+               clknet_2_3_0_u_analysis/u_uf0/_2084_ and net1888 at 181.143 37.902 um, eco_net_8 and
+               u_analysis/u_row_map0/u_ram/macro_wdata[12] at 132.659 27.588 um and 5 more
+   ir          VSS 2.1259 %, VDD_SW 1.4363 %, VDD 0.41857 %; power 58.55 mW; lvs, grid, macros, parasitics: pass
+
+So the edits mend both open checks (slew 357.8 ps to 309.7 ps, clock slew 71.9 ps to
+36.3 ps), and the route around held metal leaves 8 corner-to-corner markers, each
+between a routed net and a held one. The router's own check on the restored database
+(``drt::check_drc`` over each routed net's area) finds the same 8; the router does not
+check that rule against the held metal while it routes.
+
+Rounds
+~~~~~~
+
+Two repairs were tried on that database, each in the flow's own scripts:
+
+- A blockage over each marker, grown by 20 nm on every side, and a second route of the
+  five nets in the markers: 3 min 33 s, clean, but the router's check then found 2 new
+  corner markers on two of the five; with 10 blockages the third route ended with 2
+  markers after 43 passes, since the hold buffer's net (net12304) found no clean way into
+  its pin. Not kept.
+- ``flow/eco_route.tcl`` and ``flow/eco_check.tcl`` (commit 5f5be6a): held nets keep their
+  guides (saved and put back), and each net in a corner marker, the held neighbour too,
+  is routed again in the next round, so that the router sees both as routed metal:
+
+.. code-block:: text
+
+   round   nets routed   route time   router's check afterwards (nets checked)
+   1       21            9:24         8 markers (21)
+   2       13            7:51         7 markers (29)
+   3       13            2:42         3 markers (35)
+   4        5            2:11         3 markers (38)
+   5        6            3:21         9 markers (41)
+   6        8            11:03+       still 1 to 4 markers after 50 passes; stopped
+
+The markers moved away from every other place by round 3 and stayed at the pin edge of
+``u_row_map0``'s macro (x 132 to 135 um), where each new route met another held net's
+corner. The same rounds ran twice, once in the build folder and once in a scratch copy,
+with the same counts. Six rounds did not converge, so the stage stops with an error
+there, and ``make signoff`` takes the metal-free ECO again (``ECO ?= vt``). Release 1.0
+and its records are unchanged. The rows in ``signoff/pending`` give this as the fourth
+attempt at the slew miss.
+
+Not yet tried: holding only the nets outside a margin around the ECO's nets, so that the
+router reads the metal near them as routed nets and checks every rule against it, or
+moving ``eco_buf_8`` (the buffer whose net runs into the macro pin edge) away from it.

@@ -30,8 +30,11 @@ ran every own script, all passing, and then `signoff run signoff/rockwood.toml -
 --record` at commit 7538116: SIGNOFF OPEN, with 26 checks passed and two open, both
 listed in `signoff/pending`: electrical (24 scan-enable pins over the slew limit) and
 clocks (one clock pin's slew at TT). The release run of `signoff --release` waits for
-SIGNOFF PASS. The targeted ECO that mends both misses is written and its edits read
-clean in the flow's own timing, but its detailed route does not finish on this machine.
+SIGNOFF PASS. The targeted ECO (`ECO=1`) mends both misses: with only its 21 nets
+routed and every other net held as fixed metal, sign-off read no slew miss (worst 309.7
+ps) and a clock slew of 36.3 ps (commit c4ba664), but its route left 8 corner-spacing
+markers against the held metal, and routing those nets again in rounds did not converge
+in six rounds (commit 5f5be6a), so it is not the release.
 The run record is [runs/closure.rst](runs/closure.rst); every run is listed in
 [runs/](runs/README.rst).
 
@@ -69,18 +72,21 @@ Open, as listed in `signoff/pending`:
 
 - Electrical: 24 pins over the 320 ps slew limit at SS and TT and 27 at FF, worst
   357.8 ps, all scan-enable pins behind two BUFx16f buffers whose wires set the slew
-  (54 loads over 63 um, 39 loads over 135 um). Three attempts missed it: the block-wide
-  ECO and the targeted ECO (`make signoff ECO=1`, which splits both trees behind six
-  buffers and reads no pin over 310 ps in its own timing) both stopped in their detailed
-  route, and the metal-free ECO cannot mend a slew that the wire sets.
+  (54 loads over 63 um, 39 loads over 135 um). Four attempts missed it: the block-wide
+  ECO and the whole-block route of the targeted ECO stopped in their detailed route, the
+  metal-free ECO cannot mend a slew that the wire sets, and the targeted ECO routed
+  against held metal passed electrical (worst 309.7 ps) but left 8 corner-spacing
+  markers.
 - Clocks: one clock pin at 71.9 ps against 60 ps at TT, at the far end of a 44 um leaf
-  wire; the targeted ECO gives it a buffer of its own beside it.
-- The ECO's route: the router passes over every window of the block at 45 to 53 min a
-  pass at 12 threads even when 21 nets are to be routed, and in the targeted ECO it held
-  about 3,000 M1 and M2 spacing markers through its second pass. The router's own check
-  reads the finished route with 280 markers in a 100 um strip, which sign-off's DRC
-  does not find; the next attempt keeps the route guides of the ECO's nets only (see the
-  closure record).
+  wire; the targeted ECO gives it a buffer of its own beside it (36.3 ps at sign-off,
+  with the corner markers above).
+- The ECO's route: routed alone against held metal it takes 6 to 9 minutes at 12 threads
+  (the whole-block route took two 50-minute passes and held about 3,000 markers), but
+  the router does not check corner-to-corner spacing against the held metal. Sign-off
+  found 8 such markers (routing Corner_Spacing; one also in drc's M2.S.6, whose deck ran
+  on 78 of 387 windows), and six rounds of routing the
+  nets in them again left markers at the pin edge of u_row_map0's macro (see the closure
+  record, sixth closure run).
 - The release run (`signoff run signoff/rockwood.toml --release`) and a `make signoff`
   from an empty build folder at this commit were not run: the first waits for SIGNOFF
   PASS, and the second takes about eight hours here (the route alone 3 h 38 min).
@@ -111,7 +117,7 @@ cell and macro views. Nothing of it is copied into this repository.
 | `.ci/run` | what continuous integration runs: model, cases, unit benches, the bench through `signoff`, the flow through placement, `signoff --early` and the placed-design check |
 | `make check-bench` | `signoff run signoff/rockwood.toml --only lock,design,bench,coverage,mutants` |
 | `make place` | synthesis, scan swap, floorplan, power grid and placement into `build/rockwood` |
-| `make route eco finish gds` | clock tree, routing, the ECO on the routed database (ECO=vt by default: the metal-free one), the final database and GDS |
+| `make route eco finish gds` | clock tree, routing, the ECO on the routed database (ECO=vt by default: the metal-free one; ECO=1 the targeted one, whose route does not yet converge), the final database and GDS |
 | `make handoff` | Liberty, LEF, netlist, SPEF and SDC views, one session a corner |
 | `make own-checks` | the project's scripts on the final netlist: scan shift, four-state, isolation, BIST, figures, IR |
 | `make check-views` | reads the hand-off views back and compares the Liberty models' port timing with the block's |
