@@ -34,8 +34,9 @@ SIGNOFF PASS. The targeted ECO (`ECO=1`) mends both misses: with only its 21 net
 routed and every other net held as fixed metal, sign-off read no slew miss (worst 309.7
 ps) and a clock slew of 36.3 ps (commit c4ba664), but its route left 8 corner-spacing
 markers against the held metal, and routing those nets again in rounds did not converge
-in six rounds (commit 5f5be6a), so it is not the release.
-The run record is [runs/closure.rst](runs/closure.rst); every run is listed in
+in six rounds (commit 5f5be6a), so it is not the release. The commits after 7538116
+change only the `ECO=1` path, records and documents; the default build (`ECO=vt`) is
+the same. The run record is [runs/closure.rst](runs/closure.rst); every run is listed in
 [runs/](runs/README.rst).
 
 | target | limit | measured | run |
