@@ -779,6 +779,9 @@ had already read them:
                u_analysis/u_row_map0/u_ram/macro_wdata[12] at 132.659 27.588 um and 5 more
    ir          VSS 2.1259 %, VDD_SW 1.4363 %, VDD 0.41857 %; power 58.55 mW; lvs, grid, macros, parasitics: pass
 
+``routed_eco_held.png`` beside this file is the layout of this database (``make picture``
+on its final database); ``routed.png`` stays that of release 1.0.
+
 So the edits mend both open checks (slew 357.8 ps to 309.7 ps, clock slew 71.9 ps to
 36.3 ps), and the route around held metal leaves 8 corner-to-corner markers, each
 between a routed net and a held one. The router's own check on the restored database
