@@ -156,8 +156,9 @@ puts "leaf buffers moved to their flops: $moved"
 detailed_placement
 
 # leaf wires of gated branches whose flops spread out ran up to 140 um from their buffer, over the 60 ps
-# clock slew limit at TT on the routed design
-repair_clock_nets -max_wire_length 50
+# clock slew limit at TT on the routed design; at 50 um the fourth closure run still had one pin at 71.9 ps
+# at TT, 44 um from its BUFx6f leaf driver (u_col_map0/u_ram/check_read$_DFF_P_/CLK)
+repair_clock_nets -max_wire_length $clock_leaf_max_wire
 puts "tree cells: [settle_new_cells]"
 
 # scan chains in order of their clock leaves, ends kept: neighbours on one leaf share their whole clock
@@ -286,6 +287,7 @@ puts [join $balance \n]
 set setup_cells 0
 set hold_buffers 0
 set added 0
+set_max_fanout $repair_max_fanout [current_design]
 foreach round {1 2} {
     estimate_parasitics -placement
     unset_case_analysis [get_ports {scan_en scan_mode}]

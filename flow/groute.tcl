@@ -30,7 +30,11 @@ foreach {layer adjustment} {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.1 M7 0.1} {
 global_route -congestion_report_file $build/reports/groute_congestion.rpt -verbose
 
 # repair on global-route parasitics, twice: legalisation and rerouting move what the first round fixed.
-# the scan trees are repaired with their case analysis lifted, as after the tree
+# the scan trees are repaired with their case analysis lifted, as after the tree.
+# Fanout is bounded too: on the fourth closure run's extracted wires, 24 scan-enable pins behind two BUFx16f
+# buffers (54 loads over 63 um, 39 loads over 135 um) read up to 357.8 ps of slew against 320 ps, where this
+# estimate had kept them under the margin; the wire, not the driver, set their slew
+set_max_fanout $repair_max_fanout [current_design]
 set setup_cells 0
 set hold_buffers 0
 set added 0

@@ -101,6 +101,9 @@ set place_corner SS
 set cts_cluster_size 16
 set cts_cluster_diameter 30
 set leaf_move_distance 10.0
+# longest clock leaf wire from its buffer, um, and the most loads on one signal net in repair
+set clock_leaf_max_wire 35
+set repair_max_fanout 24
 set setup_margin 60
 set hold_margin 10
 set timing_mode func
