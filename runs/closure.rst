@@ -823,3 +823,82 @@ attempt at the slew miss.
 Not yet tried: holding only the nets outside a margin around the ECO's nets, so that the
 router reads the metal near them as routed nets and checks every rule against it, or
 moving ``eco_buf_8`` (the buffer whose net runs into the macro pin edge) away from it.
+
+Seventh closure run: leaf wires and fanout bounded before the route (commit 9dc98e4)
+---------------------------------------------------------------------------------------
+
+Local release of held nets, a trial
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One trial followed the sixth run's last note, on that run's first-round database in a
+scratch folder: a copy of ``flow/eco_route.tcl`` that held every routed net as fixed
+metal except those with a wire shape inside the 8 corner markers grown by 4 um, which
+stayed as routed nets, so that the router read them as its own metal and checked every
+rule against them. No wire was destroyed. 3,282 nets stayed routed and 74,949 were held.
+The router's first pass (12 threads, about 29 GB) climbed to 740 markers at 90% of the
+pass after 10.5 minutes: the nets kept as routed metal are long, and the router's own
+check marks spots along their whole length (end-of-line and minimum-width markers of the
+kind that it also finds on the finished route, which sign-off's ``drc`` and ``routing``
+do not flag). The trial ended with the session before the pass finished, so it gave no
+database, and its script was not kept.
+
+The misses at their cause
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both open checks come from stages before the route, so this run changes those stages and
+routes the block again from an empty build folder (``make signoff`` on a fresh checkout
+of commit 9dc98e4 with ``build/`` a new link under ``/var/cache``):
+
+- Clock slew at TT: the one pin over the limit (71.9 ps) sat 44 um from its BUFx6f leaf
+  driver, inside the 50 um that ``repair_clock_nets`` allowed after the tree. The bound
+  is now 35 um (``clock_leaf_max_wire`` in ``flow/settings.tcl``).
+- Slew on the scan-enable pins: the two nets behind BUFx16f buffers had 54 and 39 loads.
+  The estimate at the tree and at global route kept them under the repair's margin, and
+  their wires (up to 135 um) set the extracted slew. Repair after the tree and after
+  global route now also bounds fanout at 24 loads (``repair_max_fanout``), so that such a
+  net is split into clusters of nearby loads before it is routed.
+
+The run
+~~~~~~~
+
+``make signoff`` on a fresh checkout of commit 9dc98e4, ``build/`` a new link under
+``/var/cache``, ran from synthesis to sign-off in 188 min 33 s (``time``), on a machine
+faster than the fourth run's. Global route read setup +61.5 ps at SS and hold +9.7 ps at
+FF on its estimate, with no overflow. Repair after the tree split 284 nets over the
+fanout bound (758 buffers in 327 nets), the leaf-wire bound took 204 buffers on 115
+clock nets, and hold repair added 9,380 buffers after the tree and 456 after global
+route. The route, from the router's log (12 threads, peak 35.9 GB):
+
+.. code-block:: text
+
+   pass              markers after   elapsed
+   pin access                         2:43
+   0                 26,379          28:03
+   1                  4,219          43:11
+   2                  3,338          29:35
+   3                    122          17:01
+   4                     15           2:29
+   5                      0           0:38
+   whole route                    2:01:02, no antenna violation
+
+The metal-free ECO swapped 14 drivers to SLVT (27 pins over the slew limit before, 0
+after, on the flow's extraction). Every own script passed. Sign-off (``signoff run
+signoff/rockwood.toml -j 10 --record``):
+
+.. code-block:: text
+
+   SIGNOFF FAIL rockwood (not signed off): 25 passed; failed: electrical; open: clocks
+   electrical  slew/func/SS 0 pins over; worst u_analysis/u_gather/_08772_/A2 0.3187 ns (at most 0.32)
+               slew/func/TT and FF 0 pins over, worst 0.2646 ns
+               fail pending/*: nothing fails under the pending row rockwood:electrical:*: remove the row
+   clocks      slew/func/TT 68.522 ps (at most 60), u_analysis/u_ingest1/row_init_node[14]$_DFF_P_/CLK; 2 of 11846 pins over
+   slack       setup/func/SS 0.02121 ns; hold/func/FF 0.000818 ns; hold/shift/SS 0.010419 ns
+   ir          drop/VSS 2.1267 %, drop/VDD_SW 1.4369 %, drop/VDD 0.41471 % (at most 2.4)
+   power       58.71 mW on the workload, mode func, corner TT
+   drc, routing, lvs, grid, macros, parasitics, rtl, gatesim, crossings: pass
+   lock        not applicable: the checkout lay where no locked limits are found beside it
+
+So the slew miss is mended at its cause, and its pending row is removed. Two clock pins
+are still over the limit at TT (68.5 ps and 61.8 ps). Each is the only load of a BUFx3
+(already SLVT) that ``repair_clock_nets`` placed on a long leaf wire, 46 um and 36 um
+from the pin, so the metal-free ECO has nothing to swap there.
