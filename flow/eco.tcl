@@ -29,12 +29,15 @@ foreach corner {slow typical fast} {
     read_spef -corner $corner $build/5_2_route.spef
 }
 
-# The ECO works to limits below sign-off's, since sign-off's extraction reads these nets up to about 1.5%
-# slower than this one (wire1639/A: 347.6 ps there against 342.7 ps here at TT, fourth closure run).
-# Data pins: 310 ps against the 320 ps limit, at every corner. Register clock pins: 62 ps at the slowest
-# corner, about 56 ps at TT against sign-off's 60 ps there; the macros' clock pins are not among them.
+# Register clock pins: 62 ps at the slowest corner, about 56 ps at TT against sign-off's 60 ps there, since
+# sign-off's extraction reads these nets up to about 1.5% slower than this one (wire1639/A: 347.6 ps there
+# against 342.7 ps here at TT, fourth closure run); the macros' clock pins are not among them.
+# Data pins: the 320 ps limit itself, at every corner. The Vt swaps before this stage leave no data pin over
+# it here, and on the seventh closure run sign-off read the worst at 318.7 ps after them. A margin of 310 ps
+# split nine more nets there, and each split is a net routed against held metal: one split buffer's pin
+# (eco_net_5) met a held M2 wire that the router could not leave in 47 passes.
 set slew_limit 320.0
-set slew_eco 310.0
+set slew_eco 320.0
 set clock_slew_eco 62.0
 set split_buffer BUFx12f_ASAP7_75t_SL
 set clock_buffer BUFx4f_ASAP7_75t_SL
