@@ -204,8 +204,12 @@ a fix in the flow or the RTL and names the run that covers it. The closure recor
        21 nets alone, every other net held as fixed metal, in 6 min 31 s with 14 GB,
        and sign-off read both misses mended, but the router does not check corner
        spacing against held metal: 8 corner markers, and six rounds of routing the
-       nets in them again did not converge at a macro pin edge. The ECO's route stays
-       open.
+       nets in them again did not converge at a macro pin edge. The seventh closure
+       run, from a clean checkout with fanout and clock leaf wires bounded before the
+       route, routed in 2 h 01 min at 12 threads (26,379 markers after the first pass,
+       28 min) on a faster machine, and its metal-free ECO left no slew miss at
+       sign-off. The route time stays open: the first two passes over the whole block
+       still take 71 minutes.
    * - L4
      - Hold repair added 9,317 buffers on the first pass and 10,789 on the second,
        about 17% of the cells, and left shift-mode hold at the scan and reset ports

@@ -40,13 +40,14 @@ $(BUILD)/5_3_eco.stamp: flow/eco.tcl flow/eco_route.tcl flow/eco_check.tcl $(FLO
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco.stamp
 	$(call run_openroad,eco)
 
-# ECO=1 takes the targeted ECO (flow/eco.tcl): a few buffers on the Vt-swapped database and a route of only the
-# nets they touch, every other net held as fixed metal, in rounds until the router's own check finds no corner
-# marker against the held metal. On the fifth closure run's edits it did not converge in six rounds (markers
-# at a macro's pin edge), so the stage stops with an error. ECO=vt, the default, takes the metal-free ECO
-# (slew misses' drivers to SLVT, no new route), and ECO=0 finishes the routed database as the router left it;
+# ECO=1, the default, takes the targeted ECO (flow/eco.tcl) on the Vt-swapped database: a buffer beside each
+# register clock pin over its slew limit, splits of data nets over the slew limit, hold repair, and a route of
+# only the nets that these touch, every other net held as fixed metal, in rounds until the router's own check
+# finds no corner marker against the held metal (the stage stops with an error after six). On the seventh
+# closure run it routed 6 nets in one round with no marker. ECO=vt takes only the metal-free ECO (slew
+# misses' drivers to SLVT, no new route), and ECO=0 finishes the routed database as the router left it;
 # sign-off then judges their misses.
-ECO ?= vt
+ECO ?= 1
 FINISH_FROM := $(if $(filter 0,$(ECO)),5_2_route,$(if $(filter vt,$(ECO)),5_3_vt,5_3_eco))
 export FINISH_FROM
 $(BUILD)/5_3_vt.stamp: flow/eco_vt.tcl $(FLOW_TCL) $(CONSTRAINTS) $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef FORCE
