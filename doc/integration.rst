@@ -84,7 +84,7 @@ because with several corners loaded the fast model takes the slow clock-to-outpu
 delays. The models leave out the board's driving cell and 5 fF load, which the parent
 adds with its own. They carry no derates, and each output has one clock-to-output arc
 from its latest path, so hold at the outputs must be judged with a margin: at SS the
-earliest path to fail_ready is up to 111 ps faster than the arc.
+earliest path to fail_ready is up to 103 ps faster than the arc (release 1.1).
 
 ``make check-views`` reads the views back as a parent would. The LEF loads with the kit's
 technology, cell and SRAM LEFs, both netlists link against it with every port matching a
@@ -92,8 +92,8 @@ LEF pin, and every cell supply pin is connected in the netlist with supplies. Th
 models, placed in a parent that holds the block alone, agree with the block's own timing
 on the final database and SPEF (func mode, without driving cell and derates) within
 0.01 ps for setup and hold at fail_data[0], fail_valid and result_ready, and within
-0.44 ps for clock-to-output at fail_ready, result_valid and result_data[0], at every
-corner (measured on release 1.0's final database with ``make handoff`` and ``make check-views``, commit 7538116). The model is slightly early at the outputs because it evaluates the last stage
+0.43 ps for clock-to-output at fail_ready, result_valid and result_data[0], at every
+corner (measured on release 1.1's final database with ``make handoff`` and ``make check-views``, commit 7eefa31). The model is slightly early at the outputs because it evaluates the last stage
 against the total load, where the block uses the extracted wire.
 
 Supplies
@@ -128,8 +128,8 @@ The block's static IR drop is held to 2.4% of the supply at the workload, which 
 1.25 times the peak workload, measured from the bump sites. The chip's own drop from
 the package to the bumps adds to it, because drops of the levels add. The chip's grid
 above the bumps therefore gets what remains of the chip's total budget after the
-block's worst rail at 1.25 times. On release 1.0's final database, sign-off
-read VSS 2.13%, VDD_SW 1.44% and VDD 0.42% at the workload (the closure record), so the
+block's worst rail at 1.25 times. On release 1.1's final database, sign-off
+read VSS 2.13%, VDD_SW 1.44% and VDD 0.41% at the workload (the closure record), so the
 worst rail at 1.25 times is about 2.7%, and the chip's grid above the bumps gets what
 remains of its total budget after that. These rest on the requirements' macro power
 estimates.
@@ -236,19 +236,10 @@ BIST_FAIL registers of the ring.
 Open misses
 -----------
 
-Release 1.0 is not signed off. Sign-off of its final database (the closure record,
-commit 7538116) leaves two checks open, both inside the block and neither at a port:
-
-- 24 scan-enable pins in the analysis domain exceed the 320 ps slew limit at SS and TT
-  (27 at FF, worst 357.8 ps). They sit behind two buffers whose long wires set the slew.
-  Scan enable is held low by case analysis in func and sleep, so this is a slow shift
-  edge, not a timing miss: shift-mode setup holds +809 ps at SS and hold +0.8 ps at FF
-  with these slews.
-- One register clock pin (u_col_map0's check_read flop) has a 71.9 ps clock slew at TT
-  against 60 ps. Setup and hold pass at every corner with it.
-
-Both are mended by the targeted ECO in the flow (one buffer beside the clock pin, six
-buffers splitting the two scan-enable trees): with its nets routed against the rest of
-the metal held fixed, sign-off read no slew miss and a 36.3 ps clock slew, but the route
-left 8 corner-spacing markers, so that database is not released.
-The port timing, the views and the IR figures above do not depend on them.
+None at sign-off. Release 1.1 (the seventh closure run, sign-off at commit 7eefa31) reads
+SIGNOFF PASS in every mode (func, sleep, shift) and corner (SS, TT, FF). Its smallest
+margins are setup +21.2 ps at SS (``u_solve``'s gather bank register to ``u_faults1``'s
+macro chip enable) and hold +0.8 ps at FF (inside the analysis domain, in func and
+shift). Both are internal paths, not port paths. Release 1.0 (commit 7538116) was not
+signed off; its two open checks (scan-enable slew and one clock pin's slew) are mended
+in release 1.1, and the closure record gives both runs.

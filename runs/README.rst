@@ -158,3 +158,23 @@ beside this file give the cause and the fix.
      - 1 to 4 (router, round 6)
      - 36,666 (die)
      - ``closure.rst``
+   * - seventh closure run: fanout and clock leaf wires bounded, clean checkout, metal-free ECO
+     - 9dc98e4
+     - sign-off (SIGNOFF FAIL: clocks, 2 pins at 68.5 ps; electrical clean, its pending row left over)
+     - +0.021
+     - 0
+     - +0.018 (SS), +0.001 (FF)
+     - none
+     - 0
+     - 36,666 (die), 11,163 (cells)
+     - ``closure.rst``
+   * - release 1.1: seventh run with the targeted ECO (6 nets routed against held metal)
+     - 7eefa31
+     - sign-off: SIGNOFF PASS; ``--release`` run, hand-off views read back
+     - +0.021
+     - 0
+     - +0.018 (SS), +0.001 (FF)
+     - none
+     - 0
+     - 36,666 (die), 11,163 (cells)
+     - ``closure.rst``

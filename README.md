@@ -10,7 +10,7 @@ ASAP7 at 800 MHz with 11 SRAM macros.
 
 ![Routed layout](runs/routed.png)
 
-Routed design of release 1.0 (the fourth closure run's route with the metal-free ECO, sign-off at commit 7538116), west to east (die 421.74 um by 86.94 um): always-on west block (red),
+Routed design of release 1.1 (the seventh closure run with the targeted ECO, sign-off at commit 7eefa31), west to east (die 421.74 um by 86.94 um): always-on west block (red),
 recombiner, bank 0 (dark green), the six engines (orange) with the gatherer and solve
 control (blue), bank 1 (light green); macros in grey, hold and clock buffers in black.
 Static IR drop maps of the same run: [VDD](runs/ir_VDD.png), [VDD_SW](runs/ir_VDD_SW.png), [VSS](runs/ir_VSS.png).
@@ -22,75 +22,70 @@ registers in [doc/interface.rst](doc/interface.rst), the integration notes in
 
 ## Status
 
-This is release 1.0, and it is not signed off. It was built from the fourth closure
-run's routed database (routed at 12 threads in 3 h 38 min with no marker) with the
-metal-free ECO, which swaps each slew miss's driver to its SLVT twin with no new route.
-`make signoff ECO=vt` (now the default) on the build folder kept by its content stamps
-ran every own script, all passing, and then `signoff run signoff/rockwood.toml -j 10
---record` at commit 7538116: SIGNOFF OPEN, with 26 checks passed and two open, both
-listed in `signoff/pending`: electrical (24 scan-enable pins over the slew limit) and
-clocks (one clock pin's slew at TT). The release run of `signoff --release` waits for
-SIGNOFF PASS. The targeted ECO (`ECO=1`) mends both misses: with only its 21 nets
-routed and every other net held as fixed metal, sign-off read no slew miss (worst 309.7
-ps) and a clock slew of 36.3 ps (commit c4ba664), but its route left 8 corner-spacing
-markers against the held metal, and routing those nets again in rounds did not converge
-in six rounds (commit 5f5be6a), so it is not the release. The commits after 7538116
-change only the `ECO=1` path, records and documents; the default build (`ECO=vt`) is
-the same. The run record is [runs/closure.rst](runs/closure.rst); every run is listed in
-[runs/](runs/README.rst).
+Release 1.1 is signed off: `signoff run signoff/rockwood.toml` read **SIGNOFF PASS**
+(27 checks passed, the rest not applicable with their reasons) on the seventh closure
+run, every own script passed, and `signoff/pending` is empty. How it was built:
+
+- `make signoff` on a fresh checkout of commit 9dc98e4 with an empty `build/` (a new
+  link under `/var/cache`) rebuilt the design from synthesis to sign-off in 188 min,
+  the detailed route 2 h 01 min at 12 threads with no marker. That run took the
+  metal-free ECO and read SIGNOFF FAIL: slew passed, but two clock pins were over the
+  clock slew limit at TT (68.5 ps against 60 ps), and the slew row in `signoff/pending`
+  had nothing left under it.
+- In the same checkout, brought to commits 63b2d7d and 7eefa31 (the targeted ECO's
+  data-net margin, `ECO ?= 1`, the emptied pending list), `make signoff` reran by its
+  content stamps only the ECO and the stages after it. The ECO put a buffer beside each
+  of the two clock pins and routed its 6 nets in one round (49 s) against the rest of the
+  metal held fixed, with no marker. Sign-off of that database: SIGNOFF PASS.
+- On the same build folder, from this checkout (where the locked limits are compared),
+  `signoff run signoff/rockwood.toml --release` read SIGNOFF PASS with 29 checks passed,
+  lock and record among them; `make handoff`, `make check-views` (pass), `make ir-maps`
+  and the layout picture ran on the same database.
+
+A single `make signoff` from an empty build folder at commit 7eefa31 (the targeted ECO
+by default) had not finished when this was written; the stages before the ECO have the
+same inputs as at 9dc98e4. The run record is [runs/closure.rst](runs/closure.rst); every
+run is listed in [runs/](runs/README.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, func, SS / TT / FF | slack >= 0 | +43.8 ps / +274 ps / +370 ps | release 1.0, sign-off |
-| hold, func, SS / TT / FF | slack >= 0 | +17.5 ps / +10.4 ps / +0.8 ps | release 1.0, sign-off |
-| setup, sleep, SS | slack >= 0 | +108 ps | release 1.0, sign-off |
-| hold, sleep, SS / TT / FF | slack >= 0 | +18.5 ps / +10.4 ps / +3.1 ps | release 1.0, sign-off |
-| setup, shift, SS | slack >= 0 | +809 ps | release 1.0, sign-off |
-| hold, shift, SS / TT / FF | slack >= 0 | +17.5 ps / +10.4 ps / +0.8 ps | release 1.0, sign-off |
-| slew, capacitance | Liberty limits | **open**: 24 pins over the 320 ps slew limit at SS and TT (27 at FF), worst 357.8 ps, all scan-enable pins behind two BUFx16f buffers; none over capacitance | release 1.0, sign-off |
-| clock slew at TT | 60 ps | **open**: 71.9 ps on 1 of 11,846 clock pins | release 1.0, sign-off |
-| DRC | no judged marker | pass; router markers 0 | release 1.0, sign-off |
-| LVS | pass | pass (metal traced to cell pins; the kit has no LVS deck) | release 1.0, sign-off |
-| die area | at most 37,000 um2 | 36,666 um2 | release 1.0, sign-off |
-| static IR drop at the workload | 2.4% | VSS 2.13% (14.9 mV), VDD_SW 1.44%, VDD 0.42% | release 1.0, sign-off |
-| power, workload at TT | reported | 58.55 mW | release 1.0, sign-off |
-| cells | about 50,000 (ceiling 100,000) | 61,774 synthesized, 76,712 logic cells routed with tree and buffers | fourth closure run |
-| detailed route | | 3 h 38 min at 12 threads, 27,226 markers after the first pass, 0 at the end | fourth closure run, router log |
+| setup, func, SS / TT / FF | slack >= 0 | +21.2 ps / +267 ps / +362 ps | release 1.1, sign-off |
+| hold, func, SS / TT / FF | slack >= 0 | +17.9 ps / +11.7 ps / +0.8 ps | release 1.1, sign-off |
+| setup, sleep, SS | slack >= 0 | +115 ps | release 1.1, sign-off |
+| hold, sleep, SS / TT / FF | slack >= 0 | +19.7 ps / +11.7 ps / +4.4 ps | release 1.1, sign-off |
+| setup, shift, SS | slack >= 0 | +838 ps | release 1.1, sign-off |
+| hold, shift, SS / TT / FF | slack >= 0 | +10.8 ps / +11.5 ps / +0.8 ps | release 1.1, sign-off |
+| slew, capacitance | Liberty limits (slew 320 ps) | pass: 0 pins over, worst slew 318.7 ps at SS, worst capacitance 16.98 fF against 23.04 fF | release 1.1, sign-off |
+| clock slew at TT | 60 ps | pass: 43.96 ps, 0 of 11,846 clock pins over | release 1.1, sign-off |
+| port skew, core_clk | 62.5 ps | 53.7 ps (sleep, SS) | release 1.1, sign-off |
+| DRC | no judged marker | pass (258 rules); router markers 0 | release 1.1, sign-off |
+| LVS | pass | pass (metal traced to cell pins; the kit has no LVS deck) | release 1.1, sign-off |
+| die area | at most 37,000 um2 | 36,666 um2 | release 1.1, sign-off |
+| static IR drop at the workload | 2.4% | VSS 2.13% (14.9 mV), VDD_SW 1.44%, VDD 0.41% | release 1.1, sign-off |
+| power, workload at TT | reported | 58.71 mW | release 1.1, sign-off |
+| cells | about 50,000 (ceiling 100,000) | 61,774 synthesized, 77,402 logic cells routed with tree and buffers | release 1.1, sign-off |
+| detailed route | | 2 h 01 min at 12 threads, 26,379 markers after the first pass, 0 at the end | seventh closure run, router log |
 | region interval, workload | at most 6,000 cycles | 5,337 (`bench_region_cycles`) | sign-off bench |
-| mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 control; the three survivors shown equivalent at the ports (`make check-mutant-proofs`) | `make check-bench`, release 1.0's sign-off |
-| scan chains | at most 2,000 flops | 8 chains, shift simulation passes | release 1.0, `make check-scan` |
-| four-state reset simulation | no control output unknown | pass on the final netlist | release 1.0, `make check-xprop` |
-| isolation simulation | no always-on flop or output unknown | pass on the final netlist (89 switched nets, all clamped) | release 1.0, `make check-isolation` |
-| memory BIST on the netlist | pass, planted fault reported | pass; the planted stuck bit reads BIST_FAIL 0x004 | release 1.0, `make check-bist-netlist` |
-| own IR at 1.25 times the workload | 3% | VDD 0.51%, VDD_SW 1.70% (estimates: macro power from the requirements) | release 1.0, `make check-ir` |
-| utilization, SLVT share, hold buffers | 53% at the floorplan, SLVT at most 35% | 53.14%, 20.7% (15,871 of 76,712), 9,964 hold buffers | release 1.0, `make check-figures`, `make check-hold` |
-| hand-off views | read back | LEF and netlists load; Liberty models within 0.44 ps of the block | release 1.0, `make check-views` |
+| mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 control; the three survivors shown equivalent at the ports (`make check-mutant-proofs`) | `make check-bench`, release 1.1's sign-off |
+| scan chains | at most 2,000 flops | 8 chains (1,808 flops at most), shift simulation passes | release 1.1, `make check-scan` |
+| four-state reset simulation | no control output unknown | pass on the final netlist | release 1.1, `make check-xprop` |
+| isolation simulation | no always-on flop or output unknown | pass on the final netlist (89 switched nets, all clamped) | release 1.1, `make check-isolation` |
+| memory BIST on the netlist | pass, planted fault reported | pass; the planted stuck bit reads BIST_FAIL 0x004 | release 1.1, `make check-bist-netlist` |
+| own IR at 1.25 times the workload | 3% | VDD 0.50%, VDD_SW 1.70% (estimates: macro power from the requirements) | release 1.1, `make check-ir` |
+| utilization, SLVT share, hold buffers | 53% at the floorplan, SLVT at most 35% | 53.14%, 20.6% (15,955 of 77,402), 9,837 hold buffers | release 1.1, `make check-figures`, `make check-hold` |
+| hand-off views | read back | LEF and netlists load; Liberty models within 0.43 ps of the block at every corner | release 1.1, `make check-views` |
 
 The RTL is frozen. Its only change since the freeze is the reset of the gatherer's
 collect counter, whose reason is the four-state miss (see the closure record).
 
-Open, as listed in `signoff/pending`:
+Release 1.0 (commit 7538116, the fourth closure run with the metal-free ECO) was not
+signed off; its figures stay in the closure record.
 
-- Electrical: 24 pins over the 320 ps slew limit at SS and TT and 27 at FF, worst
-  357.8 ps, all scan-enable pins behind two BUFx16f buffers whose wires set the slew
-  (54 loads over 63 um, 39 loads over 135 um). Four attempts missed it: the block-wide
-  ECO and the whole-block route of the targeted ECO stopped in their detailed route, the
-  metal-free ECO cannot mend a slew that the wire sets, and the targeted ECO routed
-  against held metal passed electrical (worst 309.7 ps) but left 8 corner-spacing
-  markers.
-- Clocks: one clock pin at 71.9 ps against 60 ps at TT, at the far end of a 44 um leaf
-  wire; the targeted ECO gives it a buffer of its own beside it (36.3 ps at sign-off,
-  with the corner markers above).
-- The ECO's route: routed alone against held metal it takes 6 to 9 minutes at 12 threads
-  (the whole-block route took two 50-minute passes and held about 3,000 markers), but
-  the router does not check corner-to-corner spacing against the held metal. Sign-off
-  found 8 such markers (routing Corner_Spacing; one also in drc's M2.S.6, whose deck ran
-  on 78 of 387 windows), and six rounds of routing the
-  nets in them again left markers at the pin edge of u_row_map0's macro (see the closure
-  record, sixth closure run).
-- The release run (`signoff run signoff/rockwood.toml --release`) and a `make signoff`
-  from an empty build folder at this commit were not run: the first waits for SIGNOFF
-  PASS, and the second takes about eight hours here (the route alone 3 h 38 min).
+Open:
+
+- The route time: 2 h 01 min at 12 threads on this machine (3 h 38 min on the fourth
+  run's slower one), the first two passes over the whole block 71 minutes of it.
+- Setup at SS holds +21.2 ps and hold at FF +0.8 ps: small margins, met at every corner.
 - Cells are 61,774 against the planned 50,000, at the smallest engine count allowed (see
   the specification, Size).
 
@@ -118,12 +113,12 @@ cell and macro views. Nothing of it is copied into this repository.
 | `.ci/run` | what continuous integration runs: model, cases, unit benches, the bench through `signoff`, the flow through placement, `signoff --early` and the placed-design check |
 | `make check-bench` | `signoff run signoff/rockwood.toml --only lock,design,bench,coverage,mutants` |
 | `make place` | synthesis, scan swap, floorplan, power grid and placement into `build/rockwood` |
-| `make route eco finish gds` | clock tree, routing, the ECO on the routed database (ECO=vt by default: the metal-free one; ECO=1 the targeted one, whose route does not yet converge), the final database and GDS |
+| `make route eco finish gds` | clock tree, routing, the ECO on the routed database (ECO=1 by default: the targeted one, its nets routed against the rest held fixed; ECO=vt the metal-free one), the final database and GDS |
 | `make handoff` | Liberty, LEF, netlist, SPEF and SDC views, one session a corner |
 | `make own-checks` | the project's scripts on the final netlist: scan shift, four-state, isolation, BIST, figures, IR |
 | `make check-views` | reads the hand-off views back and compares the Liberty models' port timing with the block's |
 | `make ir-maps` | one small static IR drop map per rail from the last sign-off run, into `runs/` |
-| `make signoff` | (ECO=vt by default, the metal-free ECO; ECO=1 takes the targeted ECO with its route, ECO=0 none) rebuilds to GDS, runs every own script (all of them, even after one fails) and then `signoff run signoff/rockwood.toml -j 10 --record`, which writes `runs/signoff.csv`; it fails if any of them fails |
+| `make signoff` | (ECO=1 by default, the targeted ECO with its route; ECO=vt the metal-free ECO, ECO=0 none) rebuilds to GDS, runs every own script (all of them, even after one fails) and then `signoff run signoff/rockwood.toml -j 10 --record`, which writes `runs/signoff.csv`; it fails if any of them fails |
 | `make check-mutant-proofs` | the equivalence proofs of the three mutant survivors (Yosys) and the engine cross-check (Python) |
 | `python3 model/gen_cases.py` | regenerates the bench cases in `tests/cases` from the reference model |
 
