@@ -83,9 +83,14 @@ signed off; its figures stay in the closure record.
 
 Open:
 
+- One `make signoff` from an empty build folder with the targeted ECO as the default
+  (commit 7eefa31 or later) has not yet finished; release 1.1 was built in two steps as
+  described above.
 - The route time: 2 h 01 min at 12 threads on this machine (3 h 38 min on the fourth
   run's slower one), the first two passes over the whole block 71 minutes of it.
-- Setup at SS holds +21.2 ps and hold at FF +0.8 ps: small margins, met at every corner.
+
+The smallest margins at sign-off are setup +21.2 ps at SS and hold +0.8 ps at FF, both
+on internal paths.
 - Cells are 61,774 against the planned 50,000, at the smallest engine count allowed (see
   the specification, Size).
 
