@@ -178,3 +178,13 @@ beside this file give the cause and the fix.
      - 0
      - 36,666 (die), 11,163 (cells)
      - ``closure.rst``
+   * - release 1.1 rebuilt by one ``make signoff`` from a clean checkout
+     - 7eefa31
+     - sign-off: SIGNOFF PASS (28 passed, lock included), 199 min from synthesis
+     - +0.021
+     - 0
+     - +0.018 (SS), +0.001 (FF)
+     - none
+     - 0
+     - 36,666 (die), 11,163 (cells)
+     - ``closure.rst``

@@ -42,9 +42,11 @@ run, every own script passed, and `signoff/pending` is empty. How it was built:
   lock and record among them; `make handoff`, `make check-views` (pass), `make ir-maps`
   and the layout picture ran on the same database.
 
-A single `make signoff` from an empty build folder at commit 7eefa31 (the targeted ECO
-by default) had not finished when this was written; the stages before the ECO have the
-same inputs as at 9dc98e4. The run record is [runs/closure.rst](runs/closure.rst); every
+Then one `make signoff` on a fresh checkout of commit 7eefa31 (the targeted ECO by
+default), with `build/` a new empty link under `/var/cache`, rebuilt everything from
+synthesis and read **SIGNOFF PASS** with 28 checks passed, lock included, every own
+script passing, in 199 min 8 s; its figures and `runs/signoff.csv` equal those above to
+the last digit (global route, router markers per pass and ECO route the same). The run record is [runs/closure.rst](runs/closure.rst); every
 run is listed in [runs/](runs/README.rst).
 
 | target | limit | measured | run |
@@ -83,9 +85,6 @@ signed off; its figures stay in the closure record.
 
 Open:
 
-- One `make signoff` from an empty build folder with the targeted ECO as the default
-  (commit 7eefa31 or later) has not yet finished; release 1.1 was built in two steps as
-  described above.
 - The route time: 2 h 01 min at 12 threads on this machine (3 h 38 min on the fourth
   run's slower one), the first two passes over the whole block 71 minutes of it.
 
