@@ -23,8 +23,10 @@ registers in [doc/interface.rst](doc/interface.rst), the integration notes in
 ## Status
 
 Release 1.1 is signed off: `signoff run signoff/rockwood.toml` read **SIGNOFF PASS**
-(27 checks passed, the rest not applicable with their reasons) on the seventh closure
-run, every own script passed, and `signoff/pending` is empty. How it was built:
+(27 checks passed, the rest not applicable with their reasons) on the seventh closure run
+(commit 7eefa31; the table's figures come from that sign-off, and the same figures came
+again from one clean-checkout `make signoff` at that commit), every own script passed,
+and `signoff/pending` is empty. How it was built:
 
 - `make signoff` on a fresh checkout of commit 9dc98e4 with an empty `build/` (a new
   link under `/var/cache`) rebuilt the design from synthesis to sign-off in 188 min,
