@@ -50,7 +50,7 @@ $(BUILD)/2_pdn.stamp: flow/pdn.tcl $(FLOW_TCL) $(CONSTRAINTS) $(BUILD)/2_floorpl
 $(BUILD)/2_pdn.odb: $(BUILD)/2_pdn.stamp
 	$(call run_openroad,pdn)
 
-$(BUILD)/3_place.stamp: flow/place.tcl $(FLOW_TCL) $(CONSTRAINTS) $(BUILD)/2_pdn.odb FORCE
+$(BUILD)/3_place.stamp: flow/place.tcl flow/spares.tcl $(FLOW_TCL) $(CONSTRAINTS) $(BUILD)/2_pdn.odb FORCE
 	$(stamp)
 $(BUILD)/3_place.odb: $(BUILD)/3_place.stamp
 	$(call run_openroad,place)

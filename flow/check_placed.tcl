@@ -149,7 +149,10 @@ foreach {supply clock chains} $scan_chains {
         if {$tail ne ""} { fault "scan_out\[$chain\] is still tied off" }
     }
 }
-set scan_flops [lmap inst [$block getInsts] { if {![string match [lindex $scan_flop_map 1]_* [[$inst getMaster] getName]]} continue; set inst }]
+set scan_flops [lmap inst [$block getInsts] {
+    if {![string match [lindex $scan_flop_map 1]_* [[$inst getMaster] getName]] || [is_spare $inst]} continue
+    set inst
+}]
 if {[llength $scan_flops] != [dict size $on_chain]} {
     fault "[expr {[llength $scan_flops] - [dict size $on_chain]}] scan flops are on no chain"
 }

@@ -9,18 +9,15 @@ set_thread_count $route_threads
 read_db $build/5_1_groute.odb
 read_power_intent
 
-# fill goes in ahead of the router, without decap: the decaps' M1 obstructions run along both rails of
-# every gap, next to the pins of the cells beside them, and the first route (with them) took 2 h 54 min.
-# Sign-off's drop is static, so decap does not enter it. Each gap takes its neighbours' implant.
-set fillers {}
-foreach flavour $flavours {
-    foreach cell {FILLER FILLERxp5} {
-        lappend fillers ${cell}_ASAP7_75t_[flavour_tag $flavour]
-    }
-}
-filler_placement $fillers
+# decap and fill go in ahead of the router, so that it routes round the decaps' M1 shapes
+filler_placement [fill_masters]
 puts "supply connections: [connect_supplies]"
 check_supplies
+set out [open $build/reports/decap.txt w]
+dict for {key value} [decap_by_supply] {
+    puts $out [format "%-16s %10.2f" $key $value]
+}
+close $out
 
 lassign $routing_layers bottom_layer top_layer
 set_routing_layers -signal $bottom_layer-$top_layer -clock M4-$top_layer

@@ -283,14 +283,8 @@ dict for {name pins} $pins_after {
 }
 global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
 
-# fill again before the router, as in the first route
-set fillers {}
-foreach flavour $flavours {
-    foreach cell {FILLER FILLERxp5} {
-        lappend fillers ${cell}_ASAP7_75t_[flavour_tag $flavour]
-    }
-}
-filler_placement $fillers
+# decap and fill again before the router, as in the first route
+filler_placement [fill_masters]
 puts "supply connections: [connect_supplies]"
 check_supplies
 

@@ -14,6 +14,10 @@ set_routing_layers -signal $bottom_layer-$top_layer -clock $bottom_layer-$top_la
 set_dont_use $dont_use
 read_constraints $timing_mode
 
+source flow/spares.tcl
+lassign [insert_spares] spare_groups spare_cells
+puts "spare groups: $spare_groups, cells: $spare_cells"
+
 # global placement, timing-driven, inside the fences
 global_placement -timing_driven -routability_driven -density $place_density -skip_io
 
@@ -21,7 +25,7 @@ global_placement -timing_driven -routability_driven -density $place_density -ski
 # stitched east along its lower half and back west along its upper half
 set groups {}
 foreach inst [$block getInsts] {
-    if {![string match [lindex $scan_flop_map 1]_* [[$inst getMaster] getName]]} continue
+    if {![string match [lindex $scan_flop_map 1]_* [[$inst getMaster] getName]] || [is_spare $inst]} continue
     dict lappend groups [list [supply_of $inst] [clock_root [$inst findITerm CLK]]] $inst
 }
 set out [open $build/reports/scan_chains.txt w]
@@ -102,6 +106,8 @@ foreach line [split $text \n] {
     set pins [get_pins -quiet $name]
     if {![llength $pins]} { set pins [get_ports -quiet $name] }
     # the timer also lists endpoints that only a set_max_delay times
+    # spare flip-flops have their clock pins tied until a change wires them
+    if {[string match spare_g* $name]} continue
     if {![llength $pins] || ![llength [find_timing_paths -to $pins -path_delay max]]} { lappend loose $name }
 }
 if {[catch {

@@ -123,8 +123,36 @@ proc is_logic {inst} {
     return [expr {[[$inst getMaster] getType] in {CORE CORE_TIEHIGH CORE_TIELOW}}]
 }
 
+proc is_spare {inst} {
+    return [string match spare_g* [$inst getName]]
+}
+
 proc is_tie {inst} {
     return [string match TIE* [[$inst getMaster] getName]]
+}
+
+# decap first, widest first, then plain fill for the gaps that no decap fits; every flavour, so that each gap
+# can take its neighbours' implant
+proc fill_masters {} {
+    set masters {}
+    foreach flavour $::flavours {
+        foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+            lappend masters ${cell}_ASAP7_75t_[flavour_tag $flavour]
+        }
+    }
+    return $masters
+}
+
+# decap cells and their area by supply
+proc decap_by_supply {} {
+    set counts {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match DECAP* [[$inst getMaster] getName]]} continue
+        set supply [supply_of $inst]
+        dict incr counts "$supply cells"
+        dict set counts "$supply area" [expr {([dict exists $counts "$supply area"] ? [dict get $counts "$supply area"] : 0.0) + [cell_area $inst]}]
+    }
+    return $counts
 }
 
 proc um {value} {
@@ -429,7 +457,7 @@ proc tied_load {net from {depth 0}} {
 # tie cells that drive nothing any more
 proc remove_idle_ties {} {
     foreach inst [[ord::get_db_block] getInsts] {
-        if {![is_tie $inst]} continue
+        if {![is_tie $inst] || [is_spare $inst]} continue
         set net [[lindex [lmap iterm [$inst getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }] 0] getNet]
         if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] == 1} {
             odb::dbInst_destroy $inst

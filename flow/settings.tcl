@@ -91,6 +91,13 @@ set ir_limit_pct 2.4
 set macro_power_mw {fakeram7_64x256 1.5 fakeram_256x64 1.5 fakeregfile_128x64 1.0 fakeregfile_64x64 1.0}
 
 # placement
+# spare groups: grid pitch over the analysis domain (x, y), pitch along the band, and the mix a group, by the
+# netlist's most used cells; each tie-low cell holds at most spare_tie_loads inputs
+set spare_pitch {40.0 40.0}
+set spare_band_pitch 60.0
+set spare_flavour RVT
+set spare_mix {BUFx2 4 INVx1 4 NAND2x1 3 NOR2x1 3 AND2x2 2 AO21x1 2 AOI21x1 2 OAI21x1 2 XOR2x2 1 XNOR2x2 1 TIEHIx1 1 TIELOx1 1 SDFHx1 3}
+set spare_tie_loads 12
 set place_density 0.62
 set repair_passes 10
 set place_corner SS
