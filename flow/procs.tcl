@@ -370,9 +370,12 @@ proc connect_supplies {} {
         set power [$block findNet $supply]
         foreach iterm [$inst getITerms] {
             switch [$iterm getSigType] {
-                POWER { $iterm connect $power }
-                GROUND { $iterm connect $ground }
+                POWER { set net $power }
+                GROUND { set net $ground }
+                default continue
             }
+            # a dont_touch cell (a spare) refuses even a connection that it already has
+            if {[$iterm getNet] ne $net} { $iterm connect $net }
         }
         dict incr counts $supply
     }

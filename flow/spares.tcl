@@ -194,6 +194,12 @@ proc insert_spares {} {
             $inst setOrient [dict get $rows $domain $row orient]
             $inst setLocation $x $y
             $inst setPlacementStatus LOCKED
+            foreach iterm [$inst getITerms] {
+                switch [$iterm getSigType] {
+                    POWER { $iterm connect [$block findNet $supply] }
+                    GROUND { $iterm connect [$block findNet [ground_net_name]] }
+                }
+            }
             $inst setDoNotTouch 1
             dict with rows $domain $row { lappend taken [list $x [expr {$x + $width}]] }
             set_supply $inst $supply
