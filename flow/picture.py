@@ -9,6 +9,7 @@ boxes_file, image_file, width = sys.argv[1], sys.argv[2], int(sys.argv[3])
 # units by instance name, first match wins
 units = [
     ("macros", r"^macro ", "#505050"),
+    ("spare groups", r"^cell spare_g", "#00bcd4"),
     ("engines", r"u_analysis/g_engine", "#e07b39"),
     ("gatherer and recombiner", r"u_analysis/u_(gather|recombine|solve)", "#3a8fd9"),
     ("bank 0", r"u_analysis/u_(ingest0|row_map0|col_map0|faults0|uf0)", "#48a860"),
@@ -22,8 +23,10 @@ units = [
 layout = db.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("rockwood")
-layers = [layout.layer(index, 0) for index in range(len(units) + 1)]
-outline = layers[-1]
+layers = [layout.layer(index, 0) for index in range(len(units) + 2)]
+outline = layers[-2]
+frames = layers[-1]
+groups = {}
 
 for line in open(boxes_file):
     fields = line.split()
@@ -34,10 +37,19 @@ for line in open(boxes_file):
     kind, name = fields[0], fields[1]
     x0, y0, x1, y1 = map(float, fields[2:6])
     text = kind + " " + name
+    group = re.match(r"spare_(g\d+)_", name)
+    if group:
+        box = groups.setdefault(group.group(1), [x0, y0, x1, y1])
+        box[:] = [min(box[0], x0), min(box[1], y0), max(box[2], x1), max(box[3], y1)]
     for index, (label, pattern, color) in enumerate(units):
         if re.search(pattern, text):
             top.shapes(layers[index]).insert(db.DBox(x0, y0, x1, y1))
             break
+
+# each spare group framed, since its cells are too small to see at this scale
+for x0, y0, x1, y1 in groups.values():
+    top.shapes(frames).insert(db.DPath([db.DPoint(x0 - 1.5, y0 - 1.5), db.DPoint(x1 + 1.5, y0 - 1.5), db.DPoint(x1 + 1.5, y1 + 1.5),
+                                        db.DPoint(x0 - 1.5, y1 + 1.5), db.DPoint(x0 - 1.5, y0 - 1.5)], 0.6))
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
@@ -59,6 +71,13 @@ props.source = f"{len(units)}/0"
 props.frame_color = 0x000000
 props.dither_pattern = 1
 props.name = "die"
+view.insert_layer(view.end_layers(), props)
+props = lay.LayerPropertiesNode()
+props.source = f"{len(units) + 1}/0"
+props.fill_color = 0x00bcd4
+props.frame_color = 0x00bcd4
+props.dither_pattern = 0
+props.name = "spare group frames"
 view.insert_layer(view.end_layers(), props)
 view.max_hier()
 view.zoom_fit()

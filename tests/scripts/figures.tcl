@@ -93,6 +93,68 @@ foreach inst [$block getInsts] {
 }
 puts "hold buffers: $hold_buffers in [file tail $::env(DATABASE)]"
 
+# spare groups: count, area and mix by domain, and the distance from each logic cell to the nearest group
+# of its own domain, judged at 35 um; the bad input leaves the analysis domain's groups out but one
+set spare_reach 35.0
+set groups {}
+set mix {}
+set spare_area 0.0
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_(g\d+)_} [$inst getName] -> group]} continue
+    set supply [[odb::dbStringProperty_find $inst supply] getValue]
+    lassign [$inst getLocation] x y
+    dict lappend groups [list $group $supply] [list $x $y]
+    set master [$inst getMaster]
+    regsub {_ASAP7_75t_.*$} [$master getName] {} base
+    dict incr mix "$supply $base"
+    set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
+}
+set centres {}
+dict for {key points} $groups {
+    lassign $key group supply
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    dict lappend centres $supply [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+if {[info exists ::env(BREAK)] && $::env(BREAK) ne "" && [dict exists $centres VDD_SW]} {
+    dict set centres VDD_SW [lrange [dict get $centres VDD_SW] 0 0]
+    puts "break: the analysis domain's spare groups but one left out of the distances"
+}
+set spare_cells [llength [concat {*}[dict values $groups]]]
+puts [format "spare groups: %d, cells: %d, area %.1f um2" [dict size $groups] $spare_cells $spare_area]
+foreach key [lsort [dict keys $mix]] {
+    puts "  spare $key: [dict get $mix $key]"
+}
+foreach supply [lsort [dict keys $centres]] {
+    set within 0
+    set counted_cells 0
+    set farthest 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW} || [string match spare_g* [$inst getName]]} continue
+        set property [odb::dbStringProperty_find $inst supply]
+        if {$property eq "NULL" || [$property getValue] ne $supply} continue
+        lassign [$inst getLocation] x y
+        set nearest 1e30
+        foreach centre [dict get $centres $supply] {
+            lassign $centre cx cy
+            set nearest [expr {min($nearest, hypot($x - $cx, $y - $cy))}]
+        }
+        set nearest [expr {$nearest / $micron}]
+        incr counted_cells
+        if {$nearest <= 30.0} { incr within }
+        set farthest [expr {max($farthest, $nearest)}]
+    }
+    puts [format "logic cells on %s: %d, within 30 um of a spare group of their domain %.2f%%, farthest %.1f um" \
+        $supply $counted_cells [expr {100.0 * $within / max(1, $counted_cells)}] $farthest]
+    if {$farthest > $spare_reach} {
+        miss [format "a logic cell on %s lies %.1f um from the nearest spare group of its domain, over %.0f um" $supply $farthest $spare_reach]
+    }
+}
+if {![dict exists $centres VDD] || ![dict exists $centres VDD_SW]} {
+    miss "spare groups on [lsort [dict keys $centres]] only, both domains need them"
+}
+
 if {$misses} {
     puts "figures: $misses missed"
     exit 1
