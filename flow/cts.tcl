@@ -265,8 +265,9 @@ for {set round 0} {$round < 10 && abs($offset) > $balance_tolerance} {incr round
             -buffer_name domain_gate_delay -net_name domain_gate_clock
         set step "buffer before the gate"
     } else {
-        set driver [[driver_of [$gate_pin getNet]] getInst]
-        if {![string match BUF* [[$driver getMaster] getName]]} break
+        set driver_pin [driver_of [$gate_pin getNet]]
+        if {$driver_pin eq "NULL" || ![string match BUF* [[[$driver_pin getInst] getMaster] getName]]} break
+        set driver [$driver_pin getInst]
         $gate_pin disconnect
         $gate_pin connect [[$driver findITerm A] getNet]
         set step "gate up to [[$gate_pin getNet] getName]"

@@ -154,7 +154,7 @@ proc insert_spares {} {
                 set inst [odb::dbInst_create $block $master ${prefix}_[string tolower [regsub {x[0-9p]+f?$} $base {}]]_$index]
                 lappend cells $inst
                 foreach mterm [$master getMTerms] {
-                    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} { incr inputs }
+                    if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"} { incr inputs }
                 }
             }
         }
@@ -169,7 +169,7 @@ proc insert_spares {} {
         set tie_index 0
         foreach inst $cells {
             foreach iterm [$inst getITerms] {
-                if {[$iterm getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} continue
+                if {[$iterm getSigType] ni {SIGNAL CLOCK} || [[$iterm getMTerm] getIoType] ne "INPUT"} continue
                 if {[lindex $ties [expr {3 * $tie_index + 2}]] >= $inputs_per_tie} { incr tie_index }
                 $iterm connect [lindex $ties [expr {3 * $tie_index + 1}]]
                 lset ties [expr {3 * $tie_index + 2}] [expr {[lindex $ties [expr {3 * $tie_index + 2}]] + 1}]
