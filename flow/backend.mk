@@ -1,7 +1,8 @@
 KLAYOUT ?= klayout
 
-# one session each: the Liberty view of a corner (model_CORNER), or the timing of a mode at a corner
-SESSIONS := $(foreach corner,slow typical fast,model_$(corner)) \
+# one session each: the Liberty view of a corner (model_CORNER), its copy with the earliest output arcs
+# (early_CORNER), or the timing of a mode at a corner
+SESSIONS := $(foreach corner,slow typical fast,model_$(corner) early_$(corner)) \
     $(foreach mode,func sleep shift,$(foreach corner,slow fast,$(mode)_$(corner)))
 
 .PHONY: cts groute droute route eco finish gds handoff
@@ -75,6 +76,7 @@ $(BUILD)/session_%.done: $(BUILD)/session_%.stamp
 	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) -exit -no_init -threads 4 flow/views.tcl \
 		> $(BUILD)/logs/views_$*.log 2>&1 || { tail -25 $(BUILD)/logs/views_$*.log; exit 1; }
 	touch $@
+$(foreach corner,slow typical fast,$(BUILD)/session_early_$(corner).done): $(BUILD)/session_early_%.done: $(BUILD)/session_model_%.done
 
 $(BUILD)/views/rockwood.gds: $(BUILD)/final.gds
 	@mkdir -p $(@D)
