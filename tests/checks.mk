@@ -98,7 +98,9 @@ ir-maps:
 		$(PYTHON) -B tests/scripts/ir_map.py $(SIGNOFF_IR)/$$net.voltage.csv $$net $(SUPPLY_VOLTS) runs/ir_$$net.png || exit 1; \
 	done
 
-# the hand-off views read back as the parent reads them, and the model's port timing against the block's own
+# The hand-off views read back as the parent reads them, and the port timing of the late models (read for
+# -max) and the early models (read for -min) against the block's own. CHECK_BREAK=corners swaps the slow and
+# fast models, CHECK_BREAK=early reads the late models for -min too, and any other value does both.
 VIEWS ?= $(BUILD)/views
 VIEW_CORNERS := slow typical fast
 OPENROAD_LOG = grep -v "^OpenROAD\|^Features\|^This program\|^Components\|^\[" $(1)

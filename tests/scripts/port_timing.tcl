@@ -31,7 +31,8 @@ proc worst_path {port args} {
 
 # Setup and hold at an input as the model states them: the latest and earliest arrival at the port, from
 # the core_clk edge at its port, that the registers behind it accept, less the check. Clock-to-output is
-# the latest arrival at an output from that edge, as launched by the registers in launch.
+# the latest arrival at an output from that edge, as launched by the registers in launch, and earliest is
+# the earliest one, against which the parent times hold.
 proc port_figures {corner launch} {
     set where [expr {$corner eq "" ? {} : [list -corner $corner]}]
     set figures {}
@@ -53,23 +54,40 @@ proc port_figures {corner launch} {
 }
 
 if {$side eq "model"} {
-    # the model as the parent sees it: the abstract and the Liberty view of each corner
+    # the models as the parent sees them: the abstract, and each corner's late model for -max and early
+    # model for -min
     read_lef $platform/lef/asap7_tech_1x_201209.lef
     read_lef $views/$design.lef
     define_corners {*}$corners
-    set models [dict create {*}[concat {*}[lmap corner $corners { list $corner $views/${design}_$corner.lib }]]]
+    set models {}
+    foreach corner $corners {
+        dict set models $corner [list $views/${design}_$corner.lib $views/${design}_${corner}_early.lib]
+    }
 
-    # the bad input: the slow and fast models swapped
-    if {[info exists ::env(BREAK)] && $::env(BREAK) ne ""} {
+    # the bad inputs: the slow and fast models swapped (BREAK=corners), the late models read for -min
+    # (BREAK=early), or both (any other value)
+    set break [expr {[info exists ::env(BREAK)] ? $::env(BREAK) : ""}]
+    if {$break ni {"" early}} {
         set models [dict replace $models slow [dict get $models fast] fast [dict get $models slow]]
         puts "break: the slow and fast models swapped"
     }
-    dict for {corner model} $models {
-        if {![file exists $model]} {
-            puts "FAIL missing view $model"
-            exit 1
+    if {$break ni {"" corners}} {
+        dict for {corner files} $models {
+            dict set models $corner [lreplace $files 1 1 [lindex $files 0]]
         }
-        read_liberty -corner $corner $model
+        puts "break: the late models read for -min"
+    }
+    dict for {corner files} $models {
+        foreach model $files {
+            if {![file exists $model]} {
+                puts "FAIL missing view $model"
+                exit 1
+            }
+        }
+        lassign $files late early
+        read_liberty -corner $corner -max $late
+        read_liberty -corner $corner -min $early
+        puts "model: $corner reads [file tail $late] for -max and [file tail $early] for -min"
     }
 
     # a parent holding the block alone, its ports named as the abstract's pins
@@ -161,8 +179,8 @@ rename set_driving_cell board_driving_cell
 proc set_driving_cell {args} {}
 read_constraints func
 
-# The model is written without the derates, which write_timing_model sets aside, so it is held against
-# the block timed without them. The derated figures are shown beside it.
+# The models are written without the derates, which write_timing_model sets aside, so they are held
+# against the block timed without them. The derated figures are shown beside them.
 set launch [all_registers -clock_pins]
 set derated [port_figures "" $launch]
 unset_timing_derate
@@ -170,7 +188,7 @@ set block [port_figures "" $launch]
 
 set misses 0
 foreach port [concat $inputs $outputs] {
-    set checks [expr {$port in $inputs ? {setup hold} : {clock-to-output}}]
+    set checks [expr {$port in $inputs ? {setup hold} : {clock-to-output earliest}}]
     foreach check $checks {
         if {![dict exists $model $port $check]} {
             puts "FAIL no $check at $port in $model_figures"
@@ -181,9 +199,6 @@ foreach port [concat $inputs $outputs] {
         set line [format "%-7s %-14s %-15s model %8.2f  block %8.2f  difference %6.2f ps  (derated block %8.2f" \
             $corner $port $check [dict get $model $port $check] [dict get $block $port $check] $difference \
             [dict get $derated $port $check]]
-        if {$check eq "clock-to-output"} {
-            append line [format ", earliest: model %.2f, block %.2f" [dict get $model $port earliest] [dict get $block $port earliest]]
-        }
         append line ")"
         if {abs($difference) > $tolerance} {
             puts "FAIL $line"
@@ -194,7 +209,7 @@ foreach port [concat $inputs $outputs] {
     }
 }
 if {$misses} {
-    puts "FAIL $corner: $misses figures of the model differ from the block's by more than $tolerance ps"
+    puts "FAIL $corner: $misses figures of the models differ from the block's by more than $tolerance ps"
     exit 1
 }
-puts "PASS $corner: the model's port timing within $tolerance ps of the block's"
+puts "PASS $corner: the models' port timing within $tolerance ps of the block's"

@@ -18,7 +18,7 @@ proc fail {text} {
 # every view of the hand-off
 set expected [list $design.gds $design.lef $design.v ${design}_supplies.v $design.upf]
 foreach corner {slow typical fast} {
-    lappend expected ${design}_$corner.lib ${design}_$corner.spef
+    lappend expected ${design}_$corner.lib ${design}_${corner}_early.lib ${design}_$corner.spef
 }
 foreach mode {func sleep shift} {
     lappend expected ${design}_$mode.sdc
