@@ -62,9 +62,12 @@ None of them is kept in the repository.
    * - abstract
      - ``rockwood.lef``
      - ``write_abstract_lef`` in the typical model session
-   * - timing models
+   * - late timing models
      - ``rockwood_slow.lib``, ``rockwood_typical.lib``, ``rockwood_fast.lib``
      - ``write_timing_model``, one session a corner
+   * - early timing models
+     - ``rockwood_slow_early.lib``, ``rockwood_typical_early.lib``, ``rockwood_fast_early.lib``
+     - ``flow/views.tcl`` from the late model, one session a corner
    * - netlist
      - ``rockwood.v``, ``rockwood_supplies.v`` (with supply pins)
      - ``write_verilog`` in the typical model session
@@ -79,22 +82,105 @@ None of them is kept in the repository.
      - ``constraints/rockwood.upf``, copied
 
 The abstract carries the supplies as pins on the whole M8 and M9 mesh of each net and
-obstructions on M1 to M7. Each timing model is written in a session of its own corner,
-because with several corners loaded the fast model takes the slow clock-to-output
-delays. The models leave out the board's driving cell and 5 fF load, which the parent
-adds with its own. They carry no derates, and each output has one clock-to-output arc
-from its latest path, so hold at the outputs must be judged with a margin: at SS the
-earliest path to fail_ready is up to 103 ps faster than the arc (release 1.1).
+obstructions on M1 to M7.
+
+Each corner has a late and an early timing model. The late model is written by
+``write_timing_model`` and gives each output arc the block's latest path. The early model
+is a copy of it in which every output arc (clock-to-output, and the combinational arcs
+from core_rst_n and ring_rst_n) holds the block's earliest arrival and its transition at
+the port, timed at each load of the table. Its setup and hold checks at the inputs and
+its clock tree delays are those of the late model. A parent reads the late model for
+setup and the early model for hold:
+
+.. code-block:: tcl
+
+   read_liberty -corner slow -max rockwood_slow.lib
+   read_liberty -corner slow -min rockwood_slow_early.lib
+
+A parent that times hold with the late model alone is optimistic at the outputs,
+because at SS the earliest path to fail_ready is 103 ps faster than its arc.
+
+Each model is written in a session of its own corner, because with several corners
+loaded the fast model takes the slow clock-to-output delays. The models leave out the
+board's driving cell and 5 fF load, which the parent adds with its own, and carry no
+derates. Their output tables are indexed by the total load on the pin, which includes
+the pin's own capacitance in the model, and they assume an ideal edge at core_clk,
+because the block is timed without a transition at its clock port.
 
 ``make check-views`` reads the views back as a parent would. The LEF loads with the kit's
 technology, cell and SRAM LEFs, both netlists link against it with every port matching a
 LEF pin, and every cell supply pin is connected in the netlist with supplies. The timing
-models, placed in a parent that holds the block alone, agree with the block's own timing
-on the final database and SPEF (func mode, without driving cell and derates) within
-0.01 ps for setup and hold at fail_data[0], fail_valid and result_ready, and within
-0.43 ps for clock-to-output at fail_ready, result_valid and result_data[0], at every
-corner (measured on release 1.1's final database with ``make handoff`` and ``make check-views``, commit 7eefa31). The model is slightly early at the outputs because it evaluates the last stage
-against the total load, where the block uses the extracted wire.
+models are placed in a parent that holds the block alone, the late ones read for -max and
+the early ones for -min, and held to the block's own timing on the final database and
+SPEF (func mode, without driving cell and derates). The check fails on a difference of
+more than 5 ps. On the release 1.1 database (commit 1beb8a5 with the early models added)
+the models agree within 0.01 ps for setup and hold at fail_data[0], fail_valid and
+result_ready, within 0.43 ps for clock-to-output and within 0.01 ps for the earliest
+arrival at fail_ready, result_valid and result_data[0], at every corner. The late model
+is slightly early at the outputs because it evaluates the last stage against the total
+load, where the block uses the extracted wire. The early model is timed on the extracted
+wire itself.
+
+The hold figures compared are the earliest arrivals at the outputs, from the core_clk
+edge at its port, with 5 fF on each output. The last column is what a parent reads when
+it takes the late model for -min as well.
+
+.. list-table:: Earliest arrival at the outputs (ps), release 1.1 database
+   :header-rows: 1
+
+   * - Corner
+     - Port
+     - Block
+     - Early model
+     - Late model
+   * - SS
+     - fail_ready
+     - 1197.34
+     - 1197.34
+     - 1281.77
+   * - SS
+     - result_valid
+     - 867.95
+     - 867.95
+     - 890.96
+   * - SS
+     - result_data[0]
+     - 956.21
+     - 956.21
+     - 978.93
+   * - TT
+     - fail_ready
+     - 877.25
+     - 877.25
+     - 950.69
+   * - TT
+     - result_valid
+     - 643.06
+     - 643.05
+     - 658.62
+   * - TT
+     - result_data[0]
+     - 705.36
+     - 705.36
+     - 720.81
+   * - FF
+     - fail_ready
+     - 689.35
+     - 689.35
+     - 757.35
+   * - FF
+     - result_valid
+     - 515.62
+     - 515.62
+     - 526.97
+   * - FF
+     - result_data[0]
+     - 560.13
+     - 560.12
+     - 571.00
+
+The block's figures are without derates. With its 5% OCV the earliest arrival at
+fail_ready at SS is 1137.48 ps, so the parent applies its own derates to the early model.
 
 Supplies
 --------
