@@ -74,7 +74,20 @@ proc hold_routed_nets {} {
             }
         }
         set iterms [$net getITerms]
-        foreach iterm $iterms { $iterm disconnect }
+        # the database refuses to disconnect a pin of a dont_touch cell or net (the spares): the mark is
+        # lifted for the route and put back after it
+        if {[$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+            lappend ::untouched $net
+        }
+        foreach iterm $iterms {
+            set inst [$iterm getInst]
+            if {[$inst isDoNotTouch]} {
+                $inst setDoNotTouch 0
+                lappend ::untouched $inst
+            }
+            $iterm disconnect
+        }
         set guides {}
         foreach guide [$net getGuides] {
             set box [$guide getBox]
@@ -108,8 +121,12 @@ proc release_held_nets {held} {
             $copy setIsJumper $jumper
         }
     }
+    foreach object $::untouched {
+        $object setDoNotTouch 1
+    }
 }
 set guides_without_via 0
+set untouched {}
 
 foreach name [read_lines $::env(ECO_REROUTE)] {
     set net [$block findNet $name]
