@@ -132,7 +132,9 @@ def write_random_start(netlist, folder, seed):
 
 
 def write_always_on(netlist, folder):
-    flops = sorted(name for name in netlist.instances if netlist.is_flop(name) and domain(name) != "switched")
+    # spare flip-flops have open outputs and hold no state
+    flops = sorted(name for name in netlist.instances if netlist.is_flop(name) and domain(name) != "switched"
+                   and (netlist.pins(name).get("QN") or netlist.pins(name).get("Q")))
     nets = [netlist.pins(name).get("QN") or netlist.pins(name).get("Q") for name in flops]
     text = [f"localparam int ALWAYS_ON_FLOPS = {len(flops)};",
             f"wire [ALWAYS_ON_FLOPS-1:0] always_on_state = {{",
