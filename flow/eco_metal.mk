@@ -1,0 +1,66 @@
+PYTHON_EXE ?= python3
+KLAYOUT ?= klayout
+CHECK_BREAK ?=
+
+# the metal-only ECO: a routed release database (ECO_BASE, with final.gds, spef/ and spares.txt beside it),
+# a change file of connection changes, and a build folder of its own
+ECO_BASE ?= $(BUILD)/final.odb
+ECO_BASE_GDS ?= $(dir $(ECO_BASE))final.gds
+ECO_BUILD ?= $(BUILD)_eco
+CHANGE ?= eco/trial.txt
+ECO_TRIAL ?= eco/trial.txt
+
+.PHONY: spare-list eco-metal base-check eco-trial
+
+define eco_stamp
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	@{ echo $(filter-out FORCE,$^); cat $(filter-out FORCE,$^); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# one line a spare cell of a final database
+spare-list: $(BUILD)/spares.txt
+%/spares.txt: %/final.odb flow/spare_list.tcl
+	@mkdir -p $*/logs
+	SPARE_DB=$*/final.odb SPARES=$@.tmp $(OPENROAD) -exit -no_init flow/spare_list.tcl > $*/logs/spare_list.log 2>&1 \
+		|| { tail -25 $*/logs/spare_list.log; exit 1; }
+	@tail -1 $*/logs/spare_list.log
+	mv $@.tmp $@
+
+eco-metal: base-check
+
+$(ECO_BUILD)/eco_metal.stamp: flow/eco_metal.tcl flow/eco_route.tcl flow/eco_check.tcl $(FLOW_TCL) $(CHANGE) $(ECO_BASE) FORCE
+	$(eco_stamp)
+$(ECO_BUILD)/eco_metal.odb: $(ECO_BUILD)/eco_metal.stamp
+	BUILD=$(ECO_BUILD) ECO_BASE=$(ECO_BASE) CHANGE=$(CHANGE) $(OPENROAD) -exit -no_init -threads 4 flow/eco_metal.tcl \
+		> $(ECO_BUILD)/logs/eco_metal.log 2>&1 || { tail -25 $(ECO_BUILD)/logs/eco_metal.log; exit 1; }
+
+$(ECO_BUILD)/6_final.stamp: flow/finish.tcl $(FLOW_TCL) $(ECO_BUILD)/eco_metal.odb FORCE
+	$(eco_stamp)
+$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/6_final.stamp
+	BUILD=$(ECO_BUILD) FINISH_FROM=eco_metal $(OPENROAD) -exit -no_init -threads 4 flow/finish.tcl \
+		> $(ECO_BUILD)/logs/finish.log 2>&1 || { tail -25 $(ECO_BUILD)/logs/finish.log; exit 1; }
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/6_final.odb
+	ln -sf 6_final.odb $@
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/6_final.odb flow/gds.py
+	$(KLAYOUT) -zz -r flow/gds.py -rd manifest=$(ECO_BUILD)/6_final.stream -rd out=$@.tmp > $(ECO_BUILD)/logs/gds.log 2>&1 \
+		|| { tail -25 $(ECO_BUILD)/logs/gds.log; exit 1; }
+	mv $@.tmp $@
+
+# every instance and every cell placement of the GDS's top cell as in the base; CHECK_BREAK=1 moves one
+# cell in the check's own copy, on which it must fail
+base-check: $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.gds
+	@status=0; \
+	CHANGED_DB=$(ECO_BUILD)/6_final.odb BASE_DB=$(ECO_BASE) BREAK=$(CHECK_BREAK) \
+		$(OPENROAD) -exit -no_init flow/base_check.tcl > $(ECO_BUILD)/logs/base_check.log 2>&1 || status=1; \
+	grep "^base check\|^  \|^PASS\|^FAIL\|^break\|ERROR\|Error" $(ECO_BUILD)/logs/base_check.log; \
+	$(PYTHON_EXE) -B flow/base_check.py $(ECO_BASE_GDS) $(ECO_BUILD)/final.gds $(if $(CHECK_BREAK),--break) || status=1; \
+	exit $$status
+
+# the trial change file, from the release database's timing and its spare list
+eco-trial: $(dir $(ECO_BASE))spares.txt
+	@mkdir -p $(ECO_BUILD)/logs
+	ECO_BASE=$(ECO_BASE) ECO_SPEF=$(dir $(ECO_BASE))spef SPARES=$< TRIAL=$(ECO_TRIAL) \
+		$(OPENROAD) -exit -no_init -threads 4 tests/scripts/eco_trial.tcl > $(ECO_BUILD)/logs/eco_trial.log 2>&1 \
+		|| { tail -25 $(ECO_BUILD)/logs/eco_trial.log; exit 1; }
+	@tail -1 $(ECO_BUILD)/logs/eco_trial.log
