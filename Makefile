@@ -98,6 +98,7 @@ signoff: gds
 
 include flow/backend.mk
 include tests/checks.mk
+include flow/eco_metal.mk
 
 # layout picture of a database, coloured by unit, for the README
 PICTURE_DB ?= $(BUILD)/3_place.odb
