@@ -208,7 +208,7 @@ foreach pin [sta::all_registers -clock_pins] {
     set late [get_property $pin arrival_max_rise]
     # a spare flip-flop's tied clock pin has no finite arrival
     if {![string is double -strict $early] || ![string is double -strict $late]
-        || abs($early) > 1e-6 || abs($late) > 1e-6} continue
+        || abs($early) > 1e9 || abs($late) > 1e9} continue
     dict set arrivals [sta::sta_to_db_pin $pin] [expr {($early + $late) / 2.0}]
 }
 if {![dict size $arrivals]} {
