@@ -316,8 +316,83 @@ and return it inverted.
      - always-on (VDD)
      - ring_clk
      - 87
- Memory BIST is started and read through the BIST and
-BIST_FAIL registers of the ring.
+
+Memory BIST is started and read through the BIST and BIST_FAIL registers of the ring.
+
+Spare cells and metal-only changes
+----------------------------------
+
+The base layers hold 29 groups of spare cells, so that a late logic fix can be made in
+metal alone. Each group is locked in place ahead of global placement, and the design's
+cells are placed round it. In the analysis domain the groups stand on a grid of 40 um by
+40 um over its rows (20 groups, two rows of ten). A grid point that falls on a macro is
+moved sideways into the nearest channel. The always-on domain has two groups in the west
+block and seven along the north band, 60 um apart, so that a fix in always-on logic or in
+a clamp finds a spare on its own rail. Every group holds the same mix, taken from the
+cells that the netlist uses most, all RVT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - A group
+     - VDD_SW (20 groups)
+     - VDD (9 groups)
+   * - BUFx2, INVx1
+     - 4 each
+     - 80 each
+     - 36 each
+   * - NAND2x1, NOR2x1
+     - 3 each
+     - 60 each
+     - 27 each
+   * - AND2x2, AO21x1, AOI21x1, OAI21x1
+     - 2 each
+     - 40 each
+     - 18 each
+   * - XOR2x2, XNOR2x2
+     - 1 each
+     - 20 each
+     - 9 each
+   * - TIEHIx1, TIELOx1
+     - 1 each
+     - 20 each
+     - 9 each
+   * - SDFHx1 (scan flip-flop)
+     - 3
+     - 60
+     - 27
+   * - TIELOx1 holding the inputs
+     - 5
+     - 100
+     - 45
+
+That is 986 cells (680 on VDD_SW, 306 on VDD) and 102.3 um2, 1.2% of the logic cells.
+Every input of a spare is tied low through the group's own tie cells (at most 12 inputs a
+tie cell), the clock pin of a spare flip-flop too, and every output is open. Spares are
+named ``spare_gNN_TYPE_K`` (``spare_g07_nand2_1``), are in no scan chain and are marked
+dont_touch, so that resizing, buffering, hold repair and the Vt swap leave them alone.
+``make spare-list`` writes the spares of a final database with their master, supply and
+place, and is what a change reads.
+
+On the first release 1.2 base (``make signoff`` from a clean checkout of commit 8975c51),
+every logic cell of the always-on domain lies within 29.6 um of a group of its own domain,
+and 99.97% of the analysis domain's within 30 um (farthest 30.7 um), as ``make
+check-figures`` reports.
+
+The fill of both domains carries decap ahead of the router. On the same base that is
+10,026 decap cells on VDD (2,819.9 um2) and 42,640 on VDD_SW (7,784.4 um2). The kit's
+Liberty has no decap cell, so the timer gives decap no leakage. The workload's power read
+58.48 mW at sign-off, against 58.71 mW on release 1.1, with leakage 1.71 mW.
+
+``make eco-metal CHANGE=FILE`` applies a change file (``disconnect INST PIN`` and
+``connect INST PIN NET`` lines) to a routed release database in a build folder of its own.
+It refuses any other change, routes only the changed nets with every other net held as
+fixed metal, leaves the fill alone and streams the GDS. Its base check holds every
+instance's name, master, orientation and place, and the GDS top cell's cell instances, to
+the base. ``make eco-trial`` writes a trial change from the release database, and
+``signoff/rockwood_eco.toml`` signs off the changed copy with a frozen base. The stage has
+not yet been run to its end on a release 1.2 base, so no figure of it is given here.
 
 Open misses
 -----------
