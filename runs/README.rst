@@ -188,3 +188,13 @@ beside this file give the cause and the fix.
      - 0
      - 36,666 (die), 11,163 (cells)
      - ``closure.rst``
+   * - release 1.2 base, spares and decap
+     - 8975c51
+     - sign-off (FAIL: hold, port skew)
+     - +0.031
+     - 0
+     - -0.027 (FF)
+     - none
+     - 0
+     - 36,666 (die)
+     - ``release_1_2_base.rst``

@@ -22,6 +22,16 @@ registers in [doc/interface.rst](doc/interface.rst), the integration notes in
 
 ## Status
 
+Release 1.2 is not signed off, and release 1.1 (below) stays the signed-off release. The
+release 1.2 base adds spare cells (29 groups, 986 cells) and decap in the fill, early
+timing models for hold at the parent, and a metal-only ECO stage (`make eco-metal`) with
+its base check. Its `make signoff` from a clean checkout (commit 8975c51, record
+[runs/release_1_2_base.rst](runs/release_1_2_base.rst)) read SIGNOFF FAIL: hold misses
+of up to 28.4 ps at the fail link and scan inputs, port skew of 157 ps on five u_link
+registers, and an unknown scan_out[5] after reset in the own four-state and isolation
+simulations. Each is in `signoff/pending` with its cause. The metal-only ECO trial has
+not been run to its sign-off.
+
 Release 1.1 is signed off: `signoff run signoff/rockwood.toml` read **SIGNOFF PASS**
 (27 checks passed, the rest not applicable with their reasons) on the seventh closure run
 (commit 7eefa31; the table's figures come from that sign-off, and the same figures came
