@@ -220,3 +220,32 @@ a fix in the flow or the RTL and names the run that covers it. The closure recor
        endpoint class.
      - Closure run, hold in shift mode at every corner; the breakdown in the closure
        record.
+   * - L5
+     - The base of release 1.1 holds no spare cell and no decap, so a late fix cannot be
+       made in metal alone.
+     - medium
+     - 29 spare groups locked ahead of placement, decap in the fill ahead of the
+       router, and a metal-only ECO stage with a base check (``make eco-metal``).
+     - Release 1.2 base record. Open: the base is not signed off, and the ECO trial has
+       not been run to its sign-off.
+   * - L6
+     - The Liberty models carry one clock-to-output arc from the latest path, which is
+       optimistic for hold at the parent by up to 103 ps at fail_ready at SS.
+     - medium
+     - An early model for each corner, whose output arcs hold the earliest arrival,
+       for ``read_liberty -min``.
+     - ``make check-views`` on release 1.1's database: the early model within 0.01 ps
+       of the block at every corner, and its bad input fails.
+   * - L7
+     - The smallest margins of release 1.1: setup +21.2 ps at SS, hold +0.8 ps at FF and
+       the worst data slew 318.7 ps against 320 ps.
+     - medium
+     - Reported again on the release 1.2 base.
+     - Release 1.2 base: setup +31.4 ps and slew 313.7 ps pass, hold fails (-27.4 ps at
+       FF), open in ``signoff/pending``.
+   * - L8
+     - 9,837 hold buffers, 6,925 of them on flop D and logic pins.
+     - low
+     - The count is given by class for each release.
+     - Release 1.2 base: 11,433 (8,279 on D and logic pins), after a domain gate
+       balance that left the analysis branch 32.9 ps late.
