@@ -88,5 +88,12 @@ check-isolation fail, because scan_out[5] is unknown for 1,578 cycles after rese
 now ends on u_row_map1's hit_way[1] ($_SDFF_PP1_), whose synchronous set is a functional
 clear, and the stitching rule takes any $_SDFF_ flop as a chain's last.
 
-Not run: the release, hand-off and check-views on this base, and the metal-only ECO trial
+The metal-only ECO trial (``make eco-trial`` then ``make eco-metal`` on this base, in
+``build/rockwood_eco``) applied the 30 lines of ``eco/trial.txt`` (3 gates and one
+register bit, 18 nets changed). Its route against held metal took 18 nets in 2 min 32 s
+in round 1 (the router's check then found corner-spacing markers against held metal, on
+net1325 among others) and 7 nets in 1 min 44 s in round 2. The session ended during that
+round's check, so the trial has no finished database, base check or sign-off.
+
+Not run: the release, hand-off and check-views on this base, and the end of the ECO trial
 with its sign-off. Release 1.1 stays the signed-off release.
