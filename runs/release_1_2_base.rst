@@ -28,6 +28,8 @@ Router, first pass and total, at 12 threads:
      - 25 min 32 s
      - 2 h 11 min 50 s, peak 36.0 GB
 
+The routed base, spare groups framed in cyan: ``routed_1_2_base.png``.
+
 Decap placed: 10,026 cells (2,819.9 um2) on VDD and 42,640 (7,784.4 um2) on VDD_SW.
 
 Sign-off (``signoff run signoff/rockwood.toml -j 10 --record``) read SIGNOFF FAIL, 26

@@ -26,7 +26,7 @@ Release 1.2 is not signed off, and release 1.1 (below) stays the signed-off rele
 release 1.2 base adds spare cells (29 groups, 986 cells) and decap in the fill, early
 timing models for hold at the parent, and a metal-only ECO stage (`make eco-metal`) with
 its base check. Its `make signoff` from a clean checkout (commit 8975c51, record
-[runs/release_1_2_base.rst](runs/release_1_2_base.rst)) read SIGNOFF FAIL: hold misses
+[runs/release_1_2_base.rst](runs/release_1_2_base.rst), layout picture with the spare groups [runs/routed_1_2_base.png](runs/routed_1_2_base.png)) read SIGNOFF FAIL: hold misses
 of up to 28.4 ps at the fail link and scan inputs, port skew of 157 ps on five u_link
 registers, and an unknown scan_out[5] after reset in the own four-state and isolation
 simulations. Each is in `signoff/pending` with its cause. The metal-only ECO trial has
