@@ -153,6 +153,99 @@ foreach net [$block getNets] {
     incr moved
 }
 puts "leaf buffers moved to their flops: $moved"
+
+# buffers whose output drives nothing, removed until none is left; returns the count
+proc remove_unloaded_buffers {} {
+    set removed 0
+    set found 1
+    while {$found} {
+        set found 0
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {![string match BUF* [[$inst getMaster] getName]]} continue
+            set out [lindex [lmap iterm [$inst getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }] 0]
+            set net [$out getNet]
+            if {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $net
+                incr found
+            }
+        }
+        incr removed $found
+    }
+    return $removed
+}
+
+# A register far from the tree buffer of its cluster hangs behind a chain of buffers that the tree builder's
+# net repair laid along the way: on the release 1.2 base, u_link's pin_data[0], [6] and [12] were clocked from
+# a leaf 88 to 92 um east, across the u_row_map0 macro, 157 ps after the registers' mean at SS (the port skew
+# limit is 62.5 ps), and 118 registers were over the cluster diameter from their tree buffer. Each such register
+# moves to the nearest leaf of the same tree (its nets are named after the tree, and the builder balanced them)
+# whose driver lies within the cluster diameter and that drives at most leaf_sinks_max registers; the buffers
+# left without loads go.
+set leaf_sinks_max [expr {$cts_cluster_size + 4}]
+proc tree_buffer_of {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 10} {incr depth} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} { return [list NULL $net] }
+        set inst [$driver getInst]
+        if {[string match clkbuf_* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+            return [list $inst $net]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return [list NULL $net]
+}
+proc clock_sinks {net} {
+    llength [lmap iterm [$net getITerms] { if {[[$iterm getMTerm] getName] ne "CLK"} continue; set iterm }]
+}
+set leaves_by_tree {}
+foreach net [$block getNets] {
+    if {![regexp {^clknet_(?:leaf_\d+_|\d+_\d+__leaf_)(.+)$} [$net getName] -> tree]} continue
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![clock_sinks $net]} continue
+    dict lappend leaves_by_tree $tree [list $net {*}[[$driver getInst] getLocation]]
+}
+set rehung {}
+foreach inst [$block getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || [string match ICG* [[$inst getMaster] getName]]
+        || ![[$inst getMaster] isSequential]} continue
+    lassign [tree_buffer_of $clock_pin] buffer net
+    if {$buffer eq "NULL" || ![string match clkbuf_* [$buffer getName]]} continue
+    set tree ""
+    foreach name [dict keys $leaves_by_tree] {
+        if {[string length $name] > [string length $tree]
+            && [string range [$net getName] end-[string length $name] end] eq "_$name"} { set tree $name }
+    }
+    if {$tree eq ""} continue
+    lassign [$clock_pin getAvgXY] placed x y
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
+    if {$distance <= [um $cts_cluster_diameter]} continue
+    set best [um $cts_cluster_diameter]
+    set chosen ""
+    foreach leaf [dict get $leaves_by_tree $tree] {
+        lassign $leaf leaf_net leaf_x leaf_y
+        set leaf_distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+        if {$leaf_distance < $best && [clock_sinks $leaf_net] < $leaf_sinks_max} {
+            set best $leaf_distance
+            set chosen $leaf_net
+        }
+    }
+    if {$chosen eq ""} {
+        lappend rehung [format "%s: %.1f um from %s, no leaf of %s within %.0f um" [plain_name $inst] [to_um $distance] \
+            [plain_name $buffer] $tree $cts_cluster_diameter]
+        continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect $chosen
+    lappend rehung [format "%s: %.1f um from %s, now on %s at %.1f um" [plain_name $inst] [to_um $distance] \
+        [plain_name $buffer] [$chosen getName] [to_um $best]]
+}
+set rehang_count [llength [lsearch -all -glob $rehung "*now on*"]]
+lappend rehung "registers moved to a nearer leaf of their tree: $rehang_count; buffers left without loads, removed: [remove_unloaded_buffers]"
+puts [join $rehung \n]
 detailed_placement
 
 # leaf wires of gated branches whose flops spread out ran up to 140 um from their buffer, over the 60 ps
@@ -218,30 +311,15 @@ foreach {supply clock chains} $scan_chains {
 }
 
 # buffers that only served the old shift paths
-set removed 0
-set found 1
-while {$found} {
-    set found 0
-    foreach inst [$block getInsts] {
-        if {![string match BUF* [[$inst getMaster] getName]]} continue
-        set out [lindex [lmap iterm [$inst getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }] 0]
-        set net [$out getNet]
-        if {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
-            odb::dbInst_destroy $inst
-            odb::dbNet_destroy $net
-            incr found
-        }
-    }
-    incr removed $found
-}
-lappend restitched "buffers left without loads, removed: $removed"
+lappend restitched "buffers left without loads, removed: [remove_unloaded_buffers]"
 puts [join $restitched \n]
 
-# port budgets now count from the tree
+# port budgets now count from the tree, from the register nearest the mean arrival on placement wires (the
+# SDC picks it by the timing that it sees when read, so the parasitics come first)
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints func
 time_port_hold
-estimate_parasitics -placement
 
 # analysis registers minus always-on registers, mean clock arrival in ps
 proc domain_offset {corner} {
@@ -312,6 +390,7 @@ check_supplies
 estimate_parasitics -placement
 set report $build/reports/cts_repair.txt
 set out [open $report w]
+puts $out [join $rehung \n]
 puts $out [join $restitched \n]
 puts $out [join $balance \n]
 puts $out "cells added by setup repair: $setup_cells"

@@ -20,14 +20,19 @@ source $platform/setRC.tcl
 lassign $routing_layers bottom_layer top_layer
 set_routing_layers -signal $bottom_layer-$top_layer -clock M4-$top_layer
 set_dont_use $dont_use
-set ::clock_tree_built 1
-read_constraints func
-time_port_hold
-
 # parasitics of the routed wires, one set of rules for every corner; the Vt swaps moved no wire
 foreach corner {slow typical fast} {
     read_spef -corner $corner $build/5_2_route.spef
 }
+
+# The SDC after the parasitics: at_mean_arrival picks the register nearest the mean clock arrival by the
+# timing it sees when the SDC is read. Read before the SPEF (release 1.2 base), its pick sat about 30 ps from
+# the routed mean at FF, and this stage read hold at the fail link's ports 30 ps better than sign-off did
+# (fail_data[20] to u_link's pin_data[20]: -27.6 ps on this stage's own database and SPEF with the SDC
+# read after them, against -27.4 ps in sign-off).
+set ::clock_tree_built 1
+read_constraints func
+time_port_hold
 
 # Register clock pins: 62 ps at the slowest corner, about 56 ps at TT against sign-off's 60 ps there, since
 # sign-off's extraction reads these nets up to about 1.5% slower than this one (wire1639/A: 347.6 ps there

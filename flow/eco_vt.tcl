@@ -16,11 +16,12 @@ foreach {corner kit_corner} {slow SS typical TT fast FF} {
 }
 read_power_intent
 set block [ord::get_db_block]
-set ::clock_tree_built 1
-read_constraints func
 foreach corner {slow typical fast} {
     read_spef -corner $corner $build/5_2_route.spef
 }
+# the SDC after the parasitics, so that the port budgets' reference register is picked on the routed wires
+set ::clock_tree_built 1
+read_constraints func
 set db [ord::get_db]
 set report $build/reports/eco_vt.txt
 set out [open $report w]

@@ -14,9 +14,6 @@ foreach {corner kit_corner} {slow SS typical TT fast FF} {
 read_power_intent
 set block [ord::get_db_block]
 source $platform/setRC.tcl
-set ::clock_tree_built 1
-read_constraints func
-time_port_hold
 
 # signals on M2 to M7, the tree on M4 to M7 as it was estimated; M8 and M9 carry only the mesh.
 # every cell pin is reached from M2, so M2 keeps half its tracks for the router's pin access and M3 a
@@ -28,6 +25,13 @@ foreach {layer adjustment} {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.1 M7 0.1} {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_report_file $build/reports/groute_congestion.rpt -verbose
+
+# the SDC once the routes are estimated: its port budgets count from the register nearest the mean clock
+# arrival by the timing that it sees when read
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_constraints func
+time_port_hold
 
 # repair on global-route parasitics, twice: legalisation and rerouting move what the first round fixed.
 # the scan trees are repaired with their case analysis lifted, as after the tree.

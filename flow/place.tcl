@@ -49,9 +49,12 @@ foreach {supply clock chains} $scan_chains {
         set order [lmap point [concat [lsort -integer -index 1 $lower] [lsort -integer -decreasing -index 1 $upper]] { lindex $point 0 }]
         # the chain ends on a flop with a synchronous reset, so that its scan output is known after reset
         for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
-            if {[string match $scan_tail [plain_name [lindex $order $last]]]} break
+            set flop [lindex $order $last]
+            if {[string match $scan_tail [plain_name $flop]] && [reset_by_synchronizer $flop]} break
         }
-        if {$last >= 0} { set order [concat [lreplace $order $last $last] [lindex $order $last]] }
+        if {$last < 0} { error "chain $chain has no flop reset by a reset synchronizer to end on" }
+        set order [concat [lreplace $order $last $last] [lindex $order $last]]
+        puts "chain $chain ends on [plain_name [lindex $order end]]"
         set previous [[$block findBTerm scan_in\[$chain\]] getNet]
         foreach flop $order {
             [$flop findITerm SI] disconnect

@@ -443,6 +443,41 @@ proc clock_root {iterm} {
     return ""
 }
 
+# A flop of synthesis's reset map has its reset gate at D (AND2 with ~R, or OR2 with R, on pin B). It counts as
+# reset by the design's reset when that pin's fan-in reaches a reset synchronizer's last stage through at most
+# four gates besides buffers and inverters, without passing another flop.
+proc reset_by_synchronizer {flop} {
+    set d_net [[$flop findITerm D] getNet]
+    if {$d_net eq "NULL"} { return 0 }
+    set gate [driver_of $d_net]
+    if {$gate eq "NULL"} { return 0 }
+    set pin [[$gate getInst] findITerm B]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} { return 0 }
+    set pending [list [list [$pin getNet] 0]]
+    set seen {}
+    while {[llength $pending]} {
+        set pending [lassign $pending item]
+        lassign $item net gates
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        foreach source $::reset_sources {
+            if {[string match $source [plain_name $inst]]} { return 1 }
+        }
+        if {[$inst isBlock] || [[$inst getMaster] isSequential]} continue
+        set next [expr {[regexp {^(BUF|INV|HB)} $master] ? $gates : $gates + 1}]
+        if {$next > 4} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            lappend pending [list [$iterm getNet] $next]
+        }
+    }
+    return 0
+}
+
 # the pin on a scan output's path that a tie cell drives: it takes the chain's last flop
 proc tied_load {net from {depth 0}} {
     set driver [driver_of $net]

@@ -22,8 +22,12 @@ set slvt_share_max 0.35
 set scan_flop_map {DFFHQNx1 SDFHx1}
 set scan_skip {*/u_stage1 */u_stage2}
 set scan_max_length 2000
-# synthesis names a flop with a plain synchronous reset this way
-set scan_tail {*$_SDFF_*}
+# synthesis names a flop with a synchronous reset or set this way (with an enable: $_SDFFE_); a chain's last
+# flop is one of them whose reset input comes from a reset synchronizer's last stage, since a synchronous
+# set can also be a functional clear (release 1.2 base: chain 5 ended on u_row_map1's hit_way[1], whose
+# set is the compare strobe, and its scan output stayed unknown after reset)
+set scan_tail {*$_SDFF*}
+set reset_sources {*_reset/u_sync/u_stage2}
 # chains by domain and clock, as numbered on the scan ports
 set scan_chains {
     VDD_SW core_clk {0 1 2 3 4 5}

@@ -12,11 +12,12 @@ foreach {corner kit_corner} {slow SS fast FF} {
 }
 read_power_intent
 set block [ord::get_db_block]
-set ::clock_tree_built 1
-read_constraints func
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(ECO_SPEF)/${design}_$corner.spef
 }
+# the SDC after the parasitics, so that the port budgets' reference register is picked on the routed wires
+set ::clock_tree_built 1
+read_constraints func
 
 # A trial must keep the function, so that every sign-off check applies to its result unchanged: gates are
 # taken over by spares of the same function, and one register bit by a spare scan flop. Candidates keep
