@@ -338,23 +338,56 @@ set gate_pin [[$block findInst u_domain_gate/u_icg] findITerm CLK]
 set offset [domain_offset slow]
 set balance [list [format "start: analysis minus always-on %.1f ps slow, %.1f ps fast" $offset [domain_offset fast]]]
 for {set round 0} {$round < 10 && abs($offset) > $balance_tolerance} {incr round} {
+    set added ""
     if {$offset < 0} {
         insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins [get_pins u_domain_gate/u_icg/CLK] \
             -buffer_name domain_gate_delay -net_name domain_gate_clock
         set step "buffer before the gate"
     } else {
         set driver_pin [driver_of [$gate_pin getNet]]
-        if {$driver_pin eq "NULL" || ![string match BUF* [[[$driver_pin getInst] getMaster] getName]]} break
-        set driver [$driver_pin getInst]
-        $gate_pin disconnect
-        $gate_pin connect [[$driver findITerm A] getNet]
-        set step "gate up to [[$gate_pin getNet] getName]"
+        if {$driver_pin ne "NULL" && [string match BUF* [[[$driver_pin getInst] getMaster] getName]]} {
+            set driver [$driver_pin getInst]
+            $gate_pin disconnect
+            $gate_pin connect [[$driver findITerm A] getNet]
+            set step "gate up to [[$gate_pin getNet] getName]"
+        } else {
+            # The gate is on the root and the analysis branch still late (release 1.2 base: 84 ps at the start,
+            # 33 ps left with the gate on the root, so that the port registers of the two domains stood apart
+            # by that much around the mean): a buffer goes ahead of the always-on branch instead.
+            set load_iterms [lmap iterm [[$gate_pin getNet] getITerms] {
+                if {![$iterm isInputSignal] || $iterm eq $gate_pin} continue
+                set iterm
+            }]
+            if {![llength $load_iterms]} break
+            set loads [lmap iterm $load_iterms { get_pins [string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]] }]
+            insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins $loads \
+                -buffer_name always_on_delay -net_name always_on_clock
+            set added [[driver_of [[lindex $load_iterms 0] getNet]] getInst]
+            set step "buffer before the always-on branch"
+        }
     }
     estimate_parasitics -placement
     set previous $offset
     set offset [domain_offset slow]
     lappend balance [format "%s: %.1f ps slow, %.1f ps fast" $step $offset [domain_offset fast]]
-    if {abs($offset) >= abs($previous)} break
+    if {abs($offset) >= abs($previous)} {
+        # a buffer ahead of the always-on branch that made it worse is taken out again
+        foreach inst $added {
+            set input [[$inst findITerm A] getNet]
+            set output [[$inst findITerm Y] getNet]
+            foreach iterm [$output getITerms] {
+                if {$iterm eq [$inst findITerm Y]} continue
+                $iterm disconnect
+                $iterm connect $input
+            }
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+            estimate_parasitics -placement
+            set offset [domain_offset slow]
+            lappend balance [format "buffer taken out again: %.1f ps slow, %.1f ps fast" $offset [domain_offset fast]]
+        }
+        break
+    }
 }
 puts [join $balance \n]
 
