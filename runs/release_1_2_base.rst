@@ -99,3 +99,32 @@ round's check, so the trial has no finished database, base check or sign-off.
 
 Not run: the release, hand-off and check-views on this base, and the end of the ECO trial
 with its sign-off. Release 1.1 stays the signed-off release.
+
+Causes, read on this base's databases in the next session
+---------------------------------------------------------
+
+- Hold at the ports. The flow's port budgets count from the register that
+  ``at_mean_arrival`` picks as nearest the mean clock arrival, and it picks by the timing
+  that it sees when the SDC is read. The ECO stage read the SDC before the SPEF, and its
+  hold report read +2.71 ps worst at FF with no u_link register among the worst. The same
+  database (``5_3_vt.odb``) with the same SPEF, the SDC read after it, one FF corner:
+  -27.6 ps at fail_data[20] to pin_data[20], as sign-off's -27.4 ps. With sign-off's SPEF
+  on the final database, three corners in one session and the SDC read last: -27.2 ps. So
+  the gap was the order, not the corners or the extraction. The tree, global-route, Vt
+  and ECO stages (and the trial generator) now read the SDC after the parasitics.
+- Port skew. A probe of the clock arrival at the 132 port registers against the mean of
+  all core_clk registers, one corner a session, on this base's final database and
+  sign-off's SS SPEF: 157.1 ps at pin_data[0], as sign-off read. On the database after
+  the tree, 118 registers were more than the cluster diameter (30 um) from the tree buffer
+  that drives their chain; pin_data[0], [6] and [12] hung 88 to 92 um from
+  clkbuf_leaf_11 behind three buffers of the tree builder's net repair. The tree stage
+  now moves each such register to the nearest leaf of its own tree within 30 um (64
+  moved on this base's placement, 39 in gated trees with no leaf that near stay).
+- Domain offset. With the domain gate on the clock root, the analysis branch was still
+  32.6 ps late at SS; the always-on port registers sat about 49 ps before the mean. The
+  tree stage now puts a buffer ahead of the always-on branch in that case: -1.7 ps at SS
+  and -2.6 ps at FF on the same placement.
+- Scan chain 5. The stitching rule now ends a chain on a flop whose reset gate input comes
+  from a reset synchronizer's last stage within four gates: 1,706 of the 2,158 flops that
+  synthesis names with a synchronous reset or set qualify on this base, and u_row_map1's
+  hit_way[1] does not.

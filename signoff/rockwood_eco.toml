@@ -16,8 +16,10 @@ gds = "$eco/final.gds"
 [frozen]
 start = "$base/final.odb"
 keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline"]
-# the signals route on M2 to M7, so the cells' M1 and the mesh above M7 stay as they were
-layers = ["M1", "V7", "M8", "V8", "M9"]
+# the signals route on M2 to M7, so the mesh above M7 stays as it was. M1 is not held: the cells' pins are on
+# M1, and each new connection to a spare lands a V1 via whose M1 enclosure counts as a change there (the trial
+# on the first release 1.2 base: 21 such vias); base_layers holds the cells themselves, fill included.
+layers = ["V7", "M8", "V8", "M9"]
 reason = "a metal-only ECO: spare cells take over gates and register bits in place, and no cell is added, removed, moved or resized"
 
 [[goal]]
