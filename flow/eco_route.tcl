@@ -167,7 +167,11 @@ foreach pass_report [lsort -dictionary [glob -nocomplain $report-*.rpt]] {
 }
 # the router writes a report from its second pass on (-1 is the second pass); the first pass's count is in the log
 note "ECO route, round $round: [llength $routing] nets in [expr {$seconds / 60}] min [expr {$seconds % 60}] s at $route_threads threads; markers after passes 2 to [expr {[llength $passes] + 1}]: [join $passes {, }]"
-if {$markers} { error "the ECO's route, round $round, ended with $markers markers" }
+# Markers left by the router's last pass are not judged here: the check after the round (flow/eco_check.tcl)
+# reads every marker that names a routed net, and its nets, held neighbours included, are routed again in the
+# next round. On the release 1.2 run, round 1 ended after 47 passes with two shorts on M2 between new buffer
+# nets (eco_net_2, eco_net_5) and held wires at their pins, which the router could not move while they were held.
+if {$markers} { note "ECO route, round $round: $markers markers left, for the check after the round" }
 set out [open $build/eco_route_seconds.txt a]
 puts $out $seconds
 close $out
