@@ -226,8 +226,7 @@ a fix in the flow or the RTL and names the run that covers it. The closure recor
      - medium
      - 29 spare groups locked ahead of placement, decap in the fill ahead of the
        router, and a metal-only ECO stage with a base check (``make eco-metal``).
-     - Release 1.2 base record. Open: the base is not signed off, and the ECO trial has
-       not been run to its sign-off.
+     - Release 1.2 record (signed off) and the ECO trial record.
    * - L6
      - The Liberty models carry one clock-to-output arc from the latest path, which is
        optimistic for hold at the parent by up to 103 ps at fail_ready at SS.
@@ -241,11 +240,45 @@ a fix in the flow or the RTL and names the run that covers it. The closure recor
        the worst data slew 318.7 ps against 320 ps.
      - medium
      - Reported again on the release 1.2 base.
-     - Release 1.2 base: setup +31.4 ps and slew 313.7 ps pass, hold fails (-27.4 ps at
-       FF), open in ``signoff/pending``.
+     - Release 1.2: setup +0.3 ps at SS, hold +1.6 ps at FF and the worst data slew
+       309.8 ps, all passing (the first base read +31.4 ps, -27.4 ps and 313.7 ps). The
+       setup margin is the thinnest of the three releases, at a clock gate's enable.
    * - L8
      - 9,837 hold buffers, 6,925 of them on flop D and logic pins.
      - low
      - The count is given by class for each release.
-     - Release 1.2 base: 11,433 (8,279 on D and logic pins), after a domain gate
-       balance that left the analysis branch 32.9 ps late.
+     - Release 1.2: 11,234 (937 macro inputs, 2,044 SI, 11 reset, 105 other inputs,
+       8,137 D and logic pins), with the domain offset at -1.7 ps; the first base read
+       11,433 with 32.9 ps left.
+   * - L9
+     - The flow read port hold about 30 ps better than sign-off on the release 1.2
+       base: its port budgets count from the register that the SDC picks as nearest
+       the mean clock arrival, and the stages picked it before the parasitics were
+       read.
+     - high
+     - The tree, global-route, Vt and ECO stages read the SDC after the parasitics.
+     - Release 1.2 base record (the cause, reproduced on its databases); release 1.2
+       record: hold passes at every corner and mode (+1.6 ps at FF, in func and shift).
+   * - L10
+     - 118 registers hung more than the cluster diameter from the tree buffer of their
+       leaf, behind buffers of the tree builder's net repair; three u_link port
+       registers 88 to 92 um away, 157 ps after the mean (port skew limit 62.5 ps).
+     - high
+     - Each such register moves to the nearest leaf of its own tree within the
+       cluster diameter (64 on the release 1.2 placement; 39 in gated trees with no
+       leaf that near stay).
+     - Release 1.2 record: port skew at global route 51.1 ps at SS in a probe; at
+       sign-off 47.5 ps (sleep, SS) and 40.6 ps (func, SS).
+   * - L11
+     - Scan chain 5 ended on a flop whose synchronous set is a functional clear, so
+       scan_out[5] was unknown after reset.
+     - medium
+     - A chain ends on a flop whose reset gate input comes from a reset synchronizer.
+     - Release 1.2 record: the chains end on reset flops; ``make check-xprop`` and
+       ``make check-isolation`` pass on the final netlist.
+   * - L12
+     - With the domain gate on the clock root the analysis branch was still 32.6 ps
+       late at SS, and the always-on port registers sat about 49 ps before the mean.
+     - medium
+     - A buffer ahead of the always-on branch in that case.
+     - Release 1.2 record, tree stage: -1.7 ps at SS, -2.6 ps at FF after one buffer.

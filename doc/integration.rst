@@ -375,15 +375,14 @@ dont_touch, so that resizing, buffering, hold repair and the Vt swap leave them 
 ``make spare-list`` writes the spares of a final database with their master, supply and
 place, and is what a change reads.
 
-On the first release 1.2 base (``make signoff`` from a clean checkout of commit 8975c51),
-every logic cell of the always-on domain lies within 29.6 um of a group of its own domain,
-and 99.97% of the analysis domain's within 30 um (farthest 30.7 um), as ``make
-check-figures`` reports.
+On release 1.2 (the run recorded in the release 1.2 record), every logic cell of the
+always-on domain lies within 29.6 um of a group of its own domain, and 99.98% of the
+analysis domain's within 30 um (farthest 30.7 um), as ``make check-figures`` reports.
 
-The fill of both domains carries decap ahead of the router. On the same base that is
-10,026 decap cells on VDD (2,819.9 um2) and 42,640 on VDD_SW (7,784.4 um2). The kit's
+The fill of both domains carries decap ahead of the router. On release 1.2 that is
+10,055 decap cells on VDD (2,822.4 um2) and 42,765 on VDD_SW (7,805.6 um2). The kit's
 Liberty has no decap cell, so the timer gives decap no leakage. The workload's power read
-58.48 mW at sign-off, against 58.71 mW on release 1.1, with leakage 1.71 mW.
+58.40 mW at sign-off, against 58.71 mW on release 1.1.
 
 ``make eco-metal CHANGE=FILE`` applies a change file (``disconnect INST PIN`` and
 ``connect INST PIN NET`` lines) to a routed release database in a build folder of its own.
@@ -391,16 +390,21 @@ It refuses any other change, routes only the changed nets with every other net h
 fixed metal, leaves the fill alone and streams the GDS. Its base check holds every
 instance's name, master, orientation and place, and the GDS top cell's cell instances, to
 the base. ``make eco-trial`` writes a trial change from the release database, and
-``signoff/rockwood_eco.toml`` signs off the changed copy with a frozen base. The stage has
-not yet been run to its end on a release 1.2 base, so no figure of it is given here.
+``signoff/rockwood_eco.toml`` signs off the changed copy with a frozen base: the cells,
+fill included, in the same places, and the mesh layers V7 to M9 unchanged. M1 is not held,
+because each new connection to a spare lands a V1 via on the spare's M1 pin. A spare flip-flop
+that takes over a register bit gets its clock from the leaf of the register it replaces and
+its place in the scan chain. The trial on release 1.2 (the ECO trial record) re-drove three gates and one register bit
+from spares, routed 18 nets with 13 held neighbours in 6 min 35 s at 12 threads, and passed
+its base check.
 
 Open misses
 -----------
 
-None at sign-off. Release 1.1 (the seventh closure run, sign-off at commit 7eefa31) reads
-SIGNOFF PASS in every mode (func, sleep, shift) and corner (SS, TT, FF). Its smallest
-margins are setup +21.2 ps at SS (``u_solve``'s gather bank register to ``u_faults1``'s
-macro chip enable) and hold +0.8 ps at FF (inside the analysis domain, in func and
-shift). Both are internal paths, not port paths. Release 1.0 (commit 7538116) was not
-signed off; its two open checks (scan-enable slew and one clock pin's slew) are mended
-in release 1.1, and the closure record gives both runs.
+None at sign-off. Release 1.2 reads SIGNOFF PASS in every mode (func, sleep, shift) and
+corner (SS, TT, FF). Its smallest margins are setup +0.3 ps at SS (``u_uf1``'s op_union
+register to the enable of a ``u_solve`` clock gate), hold +1.6 ps at FF (a ``u_uf1``
+register to a register file's write address, in func and shift) and the worst data slew
+309.8 ps against 320 ps. All are internal paths, not port paths. Release 1.1 (commit
+7eefa31) read setup +21.2 ps and hold +0.8 ps. Release 1.0 (commit 7538116) was not signed
+off; the closure record gives it.

@@ -198,3 +198,23 @@ beside this file give the cause and the fix.
      - 0
      - 36,666 (die)
      - ``release_1_2_base.rst``
+   * - metal-only ECO trial on the first release 1.2 base
+     - 0b7919e
+     - sign-off of the changed copy (FAIL: the base's hold and port skew, frozen M1 vias, record)
+     - +0.031
+     - 0
+     - -0.028 (FF)
+     - none
+     - 0
+     - 36,666 (die)
+     - ``eco_trial_1_2.rst``
+   * - release 1.2, one ``make signoff`` from a clean checkout
+     - eba510f to 63f7506
+     - sign-off: SIGNOFF PASS (28 passed, lock included)
+     - +0.0003
+     - 0
+     - +0.021 (SS), +0.002 (FF)
+     - none
+     - 0
+     - 36,666 (die), 11,362 (cells)
+     - ``release_1_2.rst``

@@ -38,3 +38,27 @@ port skew (see ``release_1_2_base.rst``), to try the stage before the release:
   so the configuration now holds V7 to M9 only, and ``base_layers`` holds the cells.
   The goals (no cell added, removed, moved or resized), equivalence with the synthesis
   netlist, the gate simulations, LVS, routing, DRC and the rest passed.
+
+Release 1.2
+-----------
+
+On the release 1.2 database (the run of ``release_1_2.rst``), in ``build/rockwood_eco``
+of the same checkout. Release 1.2 itself is the base without this change.
+
+- Change (``make eco-trial``, committed as ``eco/trial.txt``): 30 lines, 18 nets, the
+  same takeovers as on the first base, since synthesis and the spares' places are the
+  same: u_col_map1's ``_1932_`` (AND2x2) by spare_g08_and2_0 0.6 um away and ``_1931_``
+  (XNOR2) by spare_g08_xnor2_0, u_power's ``_177_`` (AO21) by spare_g01_ao21_1 on VDD,
+  and engine 5's ``u_cols/entry[174]`` by spare_g18_sdfh_1, clocked from the leaf of the
+  register that it replaces (``clknet_1_0__leaf`` of engine 5's ``u_cols`` gate) and
+  taking its place in scan chain.
+- Route (``make eco-metal``): 18 nets and 13 held neighbours in 4 rounds, 6 min 35 s of
+  routing at 12 threads (120, 108, 97 and 70 s); the router's check read 6, 5 and 2
+  markers after rounds 1 to 3 (corner and end-of-line spacing against held metal) and
+  none after round 4.
+- Base check: PASS for the database (180,018 instances, 0 added, removed, with another
+  master, turned or moved) and for the GDS (180,018 cell instances in the top cell, none
+  missing, moved or new). ``make CHECK_BREAK=1 base-check`` (one DECAPx10 moved 0.054 um
+  east in the check's own copy): FAIL in both parts, exit 2.
+- Sign-off of the changed copy (``signoff run signoff/rockwood_eco.toml --record``):
+  started, not finished at this commit.

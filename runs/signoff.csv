@@ -1,15 +1,15 @@
 name,figure,value
 rockwood,bench_region_cycles,5337
-rockwood,cell_area_um2,11163.3
+rockwood,cell_area_um2,11361.9
 rockwood,core_area_um2,34487.2
 rockwood,die_area_um2,36666.1
 rockwood,excepted_endpoints,570
 rockwood,exceptions,34
-rockwood,hold_slack_ns,0.00082
+rockwood,hold_slack_ns,0.001569
 rockwood,max_delays_ns,1.25
 rockwood,period_ns,1.25
-rockwood,power_mw,58.7129
-rockwood,setup_slack_ns,0.021217
+rockwood,power_mw,58.3955
+rockwood,setup_slack_ns,0.000306
 rockwood,synth_cells,61774
 rockwood,timed_endpoints,54426
-rockwood,wire_length_um,652751
+rockwood,wire_length_um,651899

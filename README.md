@@ -8,11 +8,12 @@ switched rail (VDD_SW) that the board turns off between touchdowns, while the re
 ring, the result buffer and the power sequencer stay on VDD. It is one flat block in
 ASAP7 at 800 MHz with 11 SRAM macros.
 
-![Routed layout](runs/routed.png)
+![Routed layout](runs/routed_1_2.png)
 
-Routed design of release 1.1 (the seventh closure run with the targeted ECO, sign-off at commit 7eefa31), west to east (die 421.74 um by 86.94 um): always-on west block (red),
+Routed design of release 1.2 (the run of [runs/release_1_2.rst](runs/release_1_2.rst)), west to east (die 421.74 um by 86.94 um): always-on west block (red),
 recombiner, bank 0 (dark green), the six engines (orange) with the gatherer and solve
-control (blue), bank 1 (light green); macros in grey, hold and clock buffers in black.
+control (blue), bank 1 (light green); macros in grey, hold and clock buffers in black,
+the 29 spare groups framed in cyan. Release 1.1's picture: [runs/routed.png](runs/routed.png).
 Static IR drop maps of the same run: [VDD](runs/ir_VDD.png), [VDD_SW](runs/ir_VDD_SW.png), [VSS](runs/ir_VSS.png).
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports and
@@ -22,72 +23,58 @@ registers in [doc/interface.rst](doc/interface.rst), the integration notes in
 
 ## Status
 
-Release 1.2 is not signed off, and release 1.1 (below) stays the signed-off release. The
-release 1.2 base adds spare cells (29 groups, 986 cells) and decap in the fill, early
-timing models for hold at the parent, and a metal-only ECO stage (`make eco-metal`) with
-its base check. Its `make signoff` from a clean checkout (commit 8975c51, record
-[runs/release_1_2_base.rst](runs/release_1_2_base.rst), layout picture with the spare groups [runs/routed_1_2_base.png](runs/routed_1_2_base.png)) read SIGNOFF FAIL: hold misses
-of up to 28.4 ps at the fail link and scan inputs, port skew of 157 ps on five u_link
-registers, and an unknown scan_out[5] after reset in the own four-state and isolation
-simulations. Each is in `signoff/pending` with its cause. The metal-only ECO trial has
-not been run to its sign-off.
+Release 1.2 is signed off: one `make signoff` from a clean checkout (commit eba510f,
+`build/` a new empty link under `/var/cache`, continued by its content stamps to commit
+63f7506 after three flow changes, listed in [runs/release_1_2.rst](runs/release_1_2.rst))
+read **SIGNOFF PASS** with every own script passing; the table's figures come from that
+run. Release 1.2 adds to release 1.1 spare cells (29 groups, 986 cells, 102.3 um2) locked
+ahead of placement, decap in the fill of both domains, early timing models for hold at the
+parent, and a metal-only ECO stage (`make eco-metal`) with its base check, tried once on
+this release ([runs/eco_trial_1_2.rst](runs/eco_trial_1_2.rst)). Its first base (commit
+8975c51, [runs/release_1_2_base.rst](runs/release_1_2_base.rst)) failed hold at the ports,
+port skew and the four-state simulation; the causes and fixes are in that record and in
+the design review (L9 to L12). The layout picture with the spare groups framed:
+[runs/routed_1_2.png](runs/routed_1_2.png).
 
-Release 1.1 is signed off: `signoff run signoff/rockwood.toml` read **SIGNOFF PASS**
-(27 checks passed, the rest not applicable with their reasons) on the seventh closure run
-(commit 7eefa31; the table's figures come from that sign-off, and the same figures came
-again from one clean-checkout `make signoff` at that commit), every own script passed,
-and `signoff/pending` is empty. How it was built:
+On the same build: `signoff run signoff/rockwood.toml --release`, `make handoff`, `make
+check-views` and the metal-only ECO trial's sign-off were started after that sign-off and
+had not finished at this commit.
 
-- `make signoff` on a fresh checkout of commit 9dc98e4 with an empty `build/` (a new
-  link under `/var/cache`) rebuilt the design from synthesis to sign-off in 188 min,
-  the detailed route 2 h 01 min at 12 threads with no marker. That run took the
-  metal-free ECO and read SIGNOFF FAIL: slew passed, but two clock pins were over the
-  clock slew limit at TT (68.5 ps against 60 ps), and the slew row in `signoff/pending`
-  had nothing left under it.
-- In the same checkout, brought to commits 63b2d7d and 7eefa31 (the targeted ECO's
-  data-net margin, `ECO ?= 1`, the emptied pending list), `make signoff` reran by its
-  content stamps only the ECO and the stages after it. The ECO put a buffer beside each
-  of the two clock pins and routed its 6 nets in one round (49 s) against the rest of the
-  metal held fixed, with no marker. Sign-off of that database: SIGNOFF PASS.
-- On the same build folder, from this checkout (where the locked limits are compared),
-  `signoff run signoff/rockwood.toml --release` read SIGNOFF PASS with 29 checks passed,
-  lock and record among them; `make handoff`, `make check-views` (pass), `make ir-maps`
-  and the layout picture ran on the same database.
-
-Then one `make signoff` on a fresh checkout of commit 7eefa31 (the targeted ECO by
-default), with `build/` a new empty link under `/var/cache`, rebuilt everything from
-synthesis and read **SIGNOFF PASS** with 28 checks passed, lock included, every own
-script passing, in 199 min 8 s; its figures and `runs/signoff.csv` equal those above to
-the last digit (global route, router markers per pass and ECO route the same). The run record is [runs/closure.rst](runs/closure.rst); every
-run is listed in [runs/](runs/README.rst).
+Release 1.1 (commit 7eefa31) stays signed off and buildable from its commit: `signoff run
+signoff/rockwood.toml` read SIGNOFF PASS (27 checks passed) on the seventh closure run,
+and again from one clean-checkout `make signoff` at that commit (28 passed, lock included,
+199 min 8 s, the same figures to the last digit). Its record is
+[runs/closure.rst](runs/closure.rst); every run is listed in [runs/](runs/README.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, func, SS / TT / FF | slack >= 0 | +21.2 ps / +267 ps / +362 ps | release 1.1, sign-off |
-| hold, func, SS / TT / FF | slack >= 0 | +17.9 ps / +11.7 ps / +0.8 ps | release 1.1, sign-off |
-| setup, sleep, SS | slack >= 0 | +115 ps | release 1.1, sign-off |
-| hold, sleep, SS / TT / FF | slack >= 0 | +19.7 ps / +11.7 ps / +4.4 ps | release 1.1, sign-off |
-| setup, shift, SS | slack >= 0 | +838 ps | release 1.1, sign-off |
-| hold, shift, SS / TT / FF | slack >= 0 | +10.8 ps / +11.5 ps / +0.8 ps | release 1.1, sign-off |
-| slew, capacitance | Liberty limits (slew 320 ps) | pass: 0 pins over, worst slew 318.7 ps at SS, worst capacitance 16.98 fF against 23.04 fF | release 1.1, sign-off |
-| clock slew at TT | 60 ps | pass: 43.96 ps, 0 of 11,846 clock pins over | release 1.1, sign-off |
-| port skew, core_clk | 62.5 ps | 53.7 ps (sleep, SS) | release 1.1, sign-off |
-| DRC | no judged marker | pass (258 rules); router markers 0 | release 1.1, sign-off |
-| LVS | pass | pass (metal traced to cell pins; the kit has no LVS deck) | release 1.1, sign-off |
-| die area | at most 37,000 um2 | 36,666 um2 | release 1.1, sign-off |
-| static IR drop at the workload | 2.4% | VSS 2.13% (14.9 mV), VDD_SW 1.44%, VDD 0.41% | release 1.1, sign-off |
-| power, workload at TT | reported | 58.71 mW | release 1.1, sign-off |
-| cells | about 50,000 (ceiling 100,000) | 61,774 synthesized, 77,402 logic cells routed with tree and buffers | release 1.1, sign-off |
-| detailed route | | 2 h 01 min at 12 threads, 26,379 markers after the first pass, 0 at the end | seventh closure run, router log |
+| setup, func, SS / TT / FF | slack >= 0 | +0.3 ps / +268 ps / +360 ps | release 1.2, sign-off |
+| hold, func, SS / TT / FF | slack >= 0 | +20.7 ps / +11.5 ps / +1.6 ps | release 1.2, sign-off |
+| setup, sleep, SS | slack >= 0 | +122 ps | release 1.2, sign-off |
+| hold, sleep, SS / TT / FF | slack >= 0 | +25.1 ps / +11.5 ps / +5.1 ps | release 1.2, sign-off |
+| setup, shift, SS | slack >= 0 | +840 ps | release 1.2, sign-off |
+| hold, shift, SS / TT / FF | slack >= 0 | +20.7 ps / +14.1 ps / +1.6 ps | release 1.2, sign-off |
+| slew, capacitance | Liberty limits (slew 320 ps) | pass: 0 pins over, worst slew 309.8 ps at SS, worst capacitance 17.97 fF against 23.04 fF | release 1.2, sign-off |
+| clock slew at TT | 60 ps | pass: 45.90 ps, 0 of 11,846 clock pins over | release 1.2, sign-off |
+| port skew, core_clk | 62.5 ps | 47.5 ps (sleep, SS); func 40.6 ps at SS | release 1.2, sign-off |
+| DRC | no judged marker | pass (258 rules); router markers 0 | release 1.2, sign-off |
+| LVS | pass | pass (metal traced to cell pins; the kit has no LVS deck) | release 1.2, sign-off |
+| die area | at most 37,000 um2 | 36,666 um2 | release 1.2, sign-off |
+| static IR drop at the workload | 2.4% | VSS 2.11% (14.8 mV), VDD_SW 1.44%, VDD 0.34% | release 1.2, sign-off |
+| power, workload at TT | reported | 58.40 mW (release 1.1: 58.71 mW) | release 1.2, sign-off |
+| cells | about 50,000 (ceiling 100,000) | 61,774 synthesized, 79,692 logic cells routed with tree, buffers and spares | release 1.2, sign-off and `make check-figures` |
+| spare cells | every logic cell within about 30 um of a group of its domain | 29 groups, 986 cells (680 on VDD_SW, 306 on VDD), 102.3 um2; VDD 100% within 29.6 um, VDD_SW 99.98% within 30 um (farthest 30.7 um) | release 1.2, `make check-figures` |
+| decap | reported | VDD 10,055 cells (2,822.4 um2), VDD_SW 42,765 (7,805.6 um2) | release 1.2, detailed route |
+| detailed route | | 2 h 19 min 30 s at 12 threads (peak 36.5 GB), 26,575 markers after the first pass, 0 at the end | release 1.2, router log |
 | region interval, workload | at most 6,000 cycles | 5,337 (`bench_region_cycles`) | sign-off bench |
-| mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 control; the three survivors shown equivalent at the ports (`make check-mutant-proofs`) | `make check-bench`, release 1.1's sign-off |
-| scan chains | at most 2,000 flops | 8 chains (1,808 flops at most), shift simulation passes | release 1.1, `make check-scan` |
-| four-state reset simulation | no control output unknown | pass on the final netlist | release 1.1, `make check-xprop` |
-| isolation simulation | no always-on flop or output unknown | pass on the final netlist (89 switched nets, all clamped) | release 1.1, `make check-isolation` |
-| memory BIST on the netlist | pass, planted fault reported | pass; the planted stuck bit reads BIST_FAIL 0x004 | release 1.1, `make check-bist-netlist` |
-| own IR at 1.25 times the workload | 3% | VDD 0.50%, VDD_SW 1.70% (estimates: macro power from the requirements) | release 1.1, `make check-ir` |
-| utilization, SLVT share, hold buffers | 53% at the floorplan, SLVT at most 35% | 53.14%, 20.6% (15,955 of 77,402), 9,837 hold buffers | release 1.1, `make check-figures`, `make check-hold` |
-| hand-off views | read back | LEF and netlists load; Liberty models within 0.43 ps of the block at every corner | release 1.1, `make check-views` |
+| mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 control; the three survivors shown equivalent at the ports (`make check-mutant-proofs`) | `make check-bench`, release 1.2's sign-off |
+| scan chains | at most 2,000 flops | 8 chains (1,808 flops at most), shift simulation passes | release 1.2, `make check-scan` |
+| four-state reset simulation | no control output unknown | pass on the final netlist | release 1.2, `make check-xprop` |
+| isolation simulation | no always-on flop or output unknown | pass on the final netlist (89 switched nets, all clamped) | release 1.2, `make check-isolation` |
+| memory BIST on the netlist | pass, planted fault reported | pass; the planted stuck bit reads BIST_FAIL 0x004 | release 1.2, `make check-bist-netlist` |
+| own IR at 1.25 times the workload | 3% | VDD 0.40%, VDD_SW 1.70% (estimates: macro power from the requirements) | release 1.2, `make check-ir` |
+| utilization, SLVT share, hold buffers | 53% at the floorplan, SLVT at most 35% | 53.14%, 20.1% (16,000 of 79,692), 11,234 hold buffers | release 1.2, `make check-figures`, `make check-hold` |
+| hand-off views | read back | not yet run on release 1.2 (release 1.1: LEF and netlists load; Liberty models within 0.43 ps of the block at every corner) | release 1.2, `make check-views` |
 
 The RTL is frozen. Its only change since the freeze is the reset of the gatherer's
 collect counter, whose reason is the four-state miss (see the closure record).
@@ -97,11 +84,12 @@ signed off; its figures stay in the closure record.
 
 Open:
 
-- The route time: 2 h 01 min at 12 threads on this machine (3 h 38 min on the fourth
-  run's slower one), the first two passes over the whole block 71 minutes of it.
-
-The smallest margins at sign-off are setup +21.2 ps at SS and hold +0.8 ps at FF, both
-on internal paths.
+- The route time: 2 h 19 min 30 s at 12 threads for release 1.2 (2 h 01 min for release
+  1.1), the first two passes over the whole block about an hour of it.
+- The smallest margins of release 1.2 at sign-off: setup +0.3 ps at SS (u_uf1's
+  op_union register to the enable of a u_solve clock gate), hold +1.6 ps at FF (a u_uf1
+  register to a register file's write address) and the worst data slew 309.8 ps against
+  320 ps. They pass, but the setup margin is thinner than release 1.1's +21.2 ps.
 - Cells are 61,774 against the planned 50,000, at the smallest engine count allowed (see
   the specification, Size).
 
