@@ -108,5 +108,7 @@ The setup margin of +0.3 ps is a clock gate's enable in u_solve, fed from u_uf1;
 own timing before its ECO read +2.9 ps at a clock gate enable too (u_ingest1). It passes,
 and it is the thinnest margin of the three releases.
 
-Release steps on the same build (``signoff run signoff/rockwood.toml --release``, ``make
-handoff``, ``make check-views``): started, not finished at this commit.
+Release steps on the same build: ``signoff run signoff/rockwood.toml --release -j 6``
+read SIGNOFF PASS, 29 passed (lock and record among them), frozen, antenna, rebuilt,
+levels and faults not applicable. ``make handoff`` and ``make check-views``: started, not
+finished at this commit.

@@ -100,8 +100,8 @@ round's check, so the trial has no finished database, base check or sign-off.
 Not run: the release, hand-off and check-views on this base, and the end of the ECO trial
 with its sign-off. Release 1.1 stays the signed-off release.
 
-Causes, read on this base's databases in the next session
----------------------------------------------------------
+Causes, read afterwards on this base's databases
+------------------------------------------------
 
 - Hold at the ports. The flow's port budgets count from the register that
   ``at_mean_arrival`` picks as nearest the mean clock arrival, and it picks by the timing

@@ -36,9 +36,10 @@ port skew and the four-state simulation; the causes and fixes are in that record
 the design review (L9 to L12). The layout picture with the spare groups framed:
 [runs/routed_1_2.png](runs/routed_1_2.png).
 
-On the same build: `signoff run signoff/rockwood.toml --release`, `make handoff`, `make
-check-views` and the metal-only ECO trial's sign-off were started after that sign-off and
-had not finished at this commit.
+On the same build, from that checkout (where the locked limits are compared), `signoff run
+signoff/rockwood.toml --release` read **SIGNOFF PASS** with 29 checks passed, lock and
+record among them. `make handoff`, `make check-views` and the metal-only ECO trial's
+sign-off were started on the same build and had not finished at this commit.
 
 Release 1.1 (commit 7eefa31) stays signed off and buildable from its commit: `signoff run
 signoff/rockwood.toml` read SIGNOFF PASS (27 checks passed) on the seventh closure run,
