@@ -234,7 +234,8 @@ a fix in the flow or the RTL and names the run that covers it. The closure recor
      - An early model for each corner, whose output arcs hold the earliest arrival,
        for ``read_liberty -min``.
      - ``make check-views`` on release 1.1's database: the early model within 0.01 ps
-       of the block at every corner, and its bad input fails.
+       of the block at every corner, and its bad input fails; on release 1.2 within
+       0.01 ps again.
    * - L7
      - The smallest margins of release 1.1: setup +21.2 ps at SS, hold +0.8 ps at FF and
        the worst data slew 318.7 ps against 320 ps.

@@ -113,8 +113,9 @@ LEF pin, and every cell supply pin is connected in the netlist with supplies. Th
 models are placed in a parent that holds the block alone, the late ones read for -max and
 the early ones for -min, and held to the block's own timing on the final database and
 SPEF (func mode, without driving cell and derates). The check fails on a difference of
-more than 5 ps. On the release 1.1 database (commit 1beb8a5 with the early models added)
-the models agree within 0.01 ps for setup and hold at fail_data[0], fail_valid and
+more than 5 ps. On release 1.2 the models agree within 0.39 ps for clock-to-output and
+within 0.01 ps for the earliest arrivals, at every corner (fail_ready at SS: 1,118.00 ps).
+On the release 1.1 database (commit 1beb8a5 with the early models added) the models agree within 0.01 ps for setup and hold at fail_data[0], fail_valid and
 result_ready, within 0.43 ps for clock-to-output and within 0.01 ps for the earliest
 arrival at fail_ready, result_valid and result_data[0], at every corner. The late model
 is slightly early at the outputs because it evaluates the last stage against the total
@@ -395,8 +396,8 @@ fill included, in the same places, and the mesh layers V7 to M9 unchanged. M1 is
 because each new connection to a spare lands a V1 via on the spare's M1 pin. A spare flip-flop
 that takes over a register bit gets its clock from the leaf of the register it replaces and
 its place in the scan chain. The trial on release 1.2 (the ECO trial record) re-drove three gates and one register bit
-from spares, routed 18 nets with 13 held neighbours in 6 min 35 s at 12 threads, and passed
-its base check.
+from spares, routed 18 nets with 13 held neighbours in 6 min 35 s at 12 threads, passed its base
+check, and read SIGNOFF PASS with the base frozen.
 
 Open misses
 -----------

@@ -218,3 +218,13 @@ beside this file give the cause and the fix.
      - 0
      - 36,666 (die), 11,362 (cells)
      - ``release_1_2.rst``
+   * - metal-only ECO trial on release 1.2
+     - 63f7506
+     - sign-off of the changed copy: SIGNOFF PASS (29 passed, frozen and goals among them)
+     - +0.0003
+     - 0
+     - +0.002 (FF)
+     - none
+     - 0
+     - 36,666 (die)
+     - ``eco_trial_1_2.rst``

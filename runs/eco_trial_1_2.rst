@@ -60,5 +60,9 @@ of the same checkout. Release 1.2 itself is the base without this change.
   master, turned or moved) and for the GDS (180,018 cell instances in the top cell, none
   missing, moved or new). ``make CHECK_BREAK=1 base-check`` (one DECAPx10 moved 0.054 um
   east in the check's own copy): FAIL in both parts, exit 2.
-- Sign-off of the changed copy (``signoff run signoff/rockwood_eco.toml --record``):
-  started, not finished at this commit.
+- Sign-off of the changed copy (``signoff run signoff/rockwood_eco.toml -j 5 --record``,
+  beside the release run): SIGNOFF PASS, 29 passed; antenna, rebuilt, levels, faults and
+  record not applicable. Frozen (10 items: base layers, placement, ports, pins, pin order,
+  outline, layers V7 to M9) and goals (cells added, removed, moved and resized 0) pass;
+  ``nets_rerouted`` reads 31. Setup +0.29 ps at SS and hold +1.57 ps at FF, as on the
+  base to 0.01 ps. ``runs/signoff.csv`` holds its row (``rockwood_eco``).

@@ -110,5 +110,8 @@ and it is the thinnest margin of the three releases.
 
 Release steps on the same build: ``signoff run signoff/rockwood.toml --release -j 6``
 read SIGNOFF PASS, 29 passed (lock and record among them), frozen, antenna, rebuilt,
-levels and faults not applicable. ``make handoff`` and ``make check-views``: started, not
-finished at this commit.
+levels and faults not applicable. ``make handoff`` wrote every view
+(one session a corner and mode). ``make check-views`` passed: LEF with both netlists read
+back, and at each corner the models' port timing within 5 ps of the block's; the largest
+difference 0.39 ps (clock-to-output, late model), the earliest arrivals at fail_ready,
+result_valid and result_data[0] within 0.01 ps (fail_ready at SS: 1,118.00 ps in both).

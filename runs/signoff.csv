@@ -13,3 +13,17 @@ rockwood,setup_slack_ns,0.000306
 rockwood,synth_cells,61774
 rockwood,timed_endpoints,54426
 rockwood,wire_length_um,651899
+rockwood_eco,bench_region_cycles,5337
+rockwood_eco,cell_area_um2,11361.9
+rockwood_eco,core_area_um2,34487.2
+rockwood_eco,die_area_um2,36666.1
+rockwood_eco,excepted_endpoints,570
+rockwood_eco,exceptions,34
+rockwood_eco,hold_slack_ns,0.001568
+rockwood_eco,max_delays_ns,1.25
+rockwood_eco,period_ns,1.25
+rockwood_eco,power_mw,58.3955
+rockwood_eco,setup_slack_ns,0.000293
+rockwood_eco,synth_cells,61774
+rockwood_eco,timed_endpoints,54430
+rockwood_eco,wire_length_um,651966

@@ -38,8 +38,14 @@ the design review (L9 to L12). The layout picture with the spare groups framed:
 
 On the same build, from that checkout (where the locked limits are compared), `signoff run
 signoff/rockwood.toml --release` read **SIGNOFF PASS** with 29 checks passed, lock and
-record among them. `make handoff`, `make check-views` and the metal-only ECO trial's
-sign-off were started on the same build and had not finished at this commit.
+record among them. `make handoff` wrote the views one session a corner, and `make check-views` passed:
+the late and early Liberty models within 0.39 ps of the block at every corner, the
+earliest arrivals at fail_ready, result_valid and result_data[0] within 0.01 ps. The
+metal-only ECO trial on this release (three gates and one register bit taken over by
+spares, 18 nets routed with 13 held neighbours in 6 min 35 s) passed its base check,
+which fails on its bad input, and `signoff run signoff/rockwood_eco.toml --record` read
+**SIGNOFF PASS** on the changed copy (29 passed, frozen and goals among them: no cell
+added, removed, moved or resized).
 
 Release 1.1 (commit 7eefa31) stays signed off and buildable from its commit: `signoff run
 signoff/rockwood.toml` read SIGNOFF PASS (27 checks passed) on the seventh closure run,
@@ -75,7 +81,7 @@ and again from one clean-checkout `make signoff` at that commit (28 passed, lock
 | memory BIST on the netlist | pass, planted fault reported | pass; the planted stuck bit reads BIST_FAIL 0x004 | release 1.2, `make check-bist-netlist` |
 | own IR at 1.25 times the workload | 3% | VDD 0.40%, VDD_SW 1.70% (estimates: macro power from the requirements) | release 1.2, `make check-ir` |
 | utilization, SLVT share, hold buffers | 53% at the floorplan, SLVT at most 35% | 53.14%, 20.1% (16,000 of 79,692), 11,234 hold buffers | release 1.2, `make check-figures`, `make check-hold` |
-| hand-off views | read back | not yet run on release 1.2 (release 1.1: LEF and netlists load; Liberty models within 0.43 ps of the block at every corner) | release 1.2, `make check-views` |
+| hand-off views | read back | LEF and netlists load; late and early Liberty models within 0.39 ps of the block at every corner | release 1.2, `make check-views` |
 
 The RTL is frozen. Its only change since the freeze is the reset of the gatherer's
 collect counter, whose reason is the four-state miss (see the closure record).
@@ -124,6 +130,9 @@ cell and macro views. Nothing of it is copied into this repository.
 | `make check-views` | reads the hand-off views back and compares the Liberty models' port timing with the block's |
 | `make ir-maps` | one small static IR drop map per rail from the last sign-off run, into `runs/` |
 | `make signoff` | (ECO=1 by default, the targeted ECO with its route; ECO=vt the metal-free ECO, ECO=0 none) rebuilds to GDS, runs every own script (all of them, even after one fails) and then `signoff run signoff/rockwood.toml -j 10 --record`, which writes `runs/signoff.csv`; it fails if any of them fails |
+| `make spare-list` | one line a spare cell of the final database (name, master, supply, place, group, free or used) |
+| `make eco-trial` | writes a trial change file (`eco/trial.txt`) from the release database's timing and spare list |
+| `make eco-metal CHANGE=FILE` | the metal-only ECO: applies the change file to the routed release database in `build/rockwood_eco`, routes only the changed nets against the rest held fixed, finishes, streams the GDS and runs the base check (`CHECK_BREAK=1 make base-check` moves one cell in the check's copy, on which it must fail); `signoff run signoff/rockwood_eco.toml` signs the copy off with the base frozen |
 | `make check-mutant-proofs` | the equivalence proofs of the three mutant survivors (Yosys) and the engine cross-check (Python) |
 | `python3 model/gen_cases.py` | regenerates the bench cases in `tests/cases` from the reference model |
 
