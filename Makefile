@@ -10,7 +10,7 @@ FLOW_TCL := flow/settings.tcl flow/procs.tcl
 CONSTRAINTS := constraints/common.sdc constraints/func.sdc constraints/sleep.sdc constraints/shift.sdc constraints/rockwood.upf
 
 .PHONY: synth scan floorplan pdn place flow check-placed clean-flow FORCE
-.PHONY: check-tools check-model check-cases check-units check-bench check-early signoff
+.PHONY: check-tools check-model check-cases check-units check-bench check-early signoff signoff-base
 
 synth: $(BUILD)/synth.v
 scan: $(BUILD)/1_scan.odb
@@ -69,11 +69,12 @@ check-tools:
 check-model:
 	$(PYTHON) model/check_model.py
 
-# the mutant proofs' inputs in tests/cases/mutants are written by hand, not by the generator
+# the mutant proofs' inputs in tests/cases/mutants and the ECO stage's bad inputs in tests/cases/eco are
+# written by hand, not by the generator
 check-cases:
 	rm -rf build/cases-check
 	$(PYTHON) model/gen_cases.py --folder build/cases-check
-	diff -r --exclude=mutants build/cases-check tests/cases
+	diff -r --exclude=mutants --exclude=eco build/cases-check tests/cases
 
 check-units:
 	bash tests/unit/run_aon.sh verilator
@@ -88,10 +89,19 @@ check-bench:
 check-early: $(BUILD)/3_place.odb
 	$(SIGNOFF) run signoff/rockwood.toml --early $(BUILD)/3_place.odb --out build/signoff-early
 
-# The full sign-off run: every own check (all of them, even after one fails, four at a time, each one's
-# lines kept together) and then signoff, whose --record writes runs/signoff.csv. It fails if any of them fails.
+# The full sign-off run, of the base and of its metal revision. On the base, every own check (all of them, even
+# after one fails, four at a time, each one's lines kept together) and then signoff; beside them, the ECO on
+# the base's routed database: the patched design, its synthesis and unit benches, the change, finish, GDS, base
+# check and mask list. Then the own checks on the ECO's netlist and signoff of the ECO. Both signoff runs
+# --record into runs/signoff.csv. It fails if any of them fails.
 SIGNOFF_ARGS ?= -j 10 --record
 signoff: gds
+	status=0; \
+	$(MAKE) -k -j 2 signoff-base eco-build || status=1; \
+	$(MAKE) -k eco-signoff || status=1; \
+	exit $$status
+
+signoff-base:
 	status=0; $(MAKE) -k -j 4 -O own-checks || status=1; \
 	$(SIGNOFF) run signoff/rockwood.toml $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
@@ -99,6 +109,7 @@ signoff: gds
 include flow/backend.mk
 include tests/checks.mk
 include flow/eco_metal.mk
+include flow/eco_design.mk
 
 # layout picture of a database, coloured by unit, for the README
 PICTURE_DB ?= $(BUILD)/3_place.odb

@@ -290,9 +290,11 @@ Test
 scan_mode selects test mode: it opens every clock gate, bypasses the reset synchronizers,
 holds the clamps open and holds power_request high. scan_en shifts. Chain k runs from
 scan_in[k] to scan_out[k], and is shifted at 100 MHz on its clock. The ASAP7 scan flop
-has only an inverted output, so every flop inverts the data. Chains 0 to 5 have an even
-number of flops and pass the data through true, while chains 6 and 7 have an odd number
-and return it inverted.
+has only an inverted output, so every flop inverts the data, and a chain with an odd
+number of flops returns the data inverted. Release 1.3 adds one flop to chain 6 (STATUS
+bit 8, between ``u_registers/sent_count[12]`` and ``sent_count[11]``), so that chain's
+length and polarity differ between the releases, and patterns built for one fail on the
+other.
 
 .. list-table::
    :header-rows: 1
@@ -300,23 +302,37 @@ and return it inverted.
    * - Chain
      - Domain
      - Clock
-     - Flops
+     - Flops, release 1.2
+     - Flops, release 1.3
+     - Output, release 1.3
    * - 0 to 4
      - analysis (VDD_SW)
      - core_clk
      - 1,808 each
+     - 1,808 each
+     - true
    * - 5
      - analysis (VDD_SW)
      - core_clk
      - 1,804
+     - 1,804
+     - true
    * - 6
      - always-on (VDD)
      - core_clk
-     - 905
+     - 905 (inverted)
+     - 906
+     - true
    * - 7
      - always-on (VDD)
      - ring_clk
+     - 87 (inverted)
      - 87
+     - inverted
+
+Each build writes its chain report (``reports/scan_chains.txt`` of its build folder). The
+ECO stage traces the chains of the changed database from each scan_in to its scan_out and
+writes the report of the revision in the same form.
 
 Memory BIST is started and read through the BIST and BIST_FAIL registers of the ring.
 
@@ -385,10 +401,17 @@ The fill of both domains carries decap ahead of the router. On release 1.2 that 
 Liberty has no decap cell, so the timer gives decap no leakage. The workload's power read
 58.40 mW at sign-off, against 58.71 mW on release 1.1.
 
-``make eco-metal CHANGE=FILE`` applies a change file (``disconnect INST PIN`` and
-``connect INST PIN NET`` lines) to a routed release database in a build folder of its own.
-It refuses any other change, routes only the changed nets with every other net held as
-fixed metal, leaves the fill alone and streams the GDS. Its base check holds every
+``make eco-metal CHANGE=FILE`` applies a change file to a routed release database in a
+build folder of its own. The file holds ``net NAME`` (a new signal net, for a spare's
+output), ``disconnect INST PIN``, ``connect INST PIN NET`` and ``ungated INST PIN`` (the
+clock pin must reach its clock port through buffers and inverters alone) lines. The stage
+refuses any other change, a new net that exists already or lacks a driver or a load, and a
+clock pin behind a clock gate where ``ungated`` is given. It routes only the changed nets
+with every other net held as fixed metal, within ``ECO_LAYERS`` (M2 to M4 by default, by
+the route guides and a blockage over the die on the layer above, which is taken off the
+routed database), leaves the fill alone, writes the revision's chain report and streams
+the GDS. ``make eco-masks`` lists the GDS layers on which the change differs from the
+base. Its base check holds every
 instance's name, master, orientation and place, and the GDS top cell's cell instances, to
 the base. ``make eco-trial`` writes a trial change from the release database, and
 ``signoff/rockwood_eco.toml`` signs off the changed copy with a frozen base: the cells,
@@ -398,6 +421,47 @@ that takes over a register bit gets its clock from the leaf of the register it r
 its place in the scan chain. The trial on release 1.2 (the ECO trial record) re-drove three gates and one register bit
 from spares, routed 18 nets with 13 held neighbours in 6 min 35 s at 12 threads, passed its base
 check, and read SIGNOFF PASS with the base frozen.
+
+Revisions
+---------
+
+Release 1.3 is metal revision 2 of the release 1.2 base. Its cells, fill, ports, pins and
+outline are those of release 1.2, and only the masks M1, V1, M2, V2, M3, V3 and M4
+differ. The revisions are told apart as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+     - Release 1.3
+   * - ID
+     - 0x524B0001
+     - 0x524B0002
+   * - STATUS bit 8
+     - reads 0, writes to STATUS ignored
+     - lost region since cleared (Rockwood interface, section Register ring)
+   * - scan chain 6
+     - 905 flops, output inverted
+     - 906 flops, output true
+   * - masks
+     - all
+     - M1, V1, M2, V2, M3, V3 and M4 new, the rest as release 1.2
+   * - views
+     - ``make handoff`` (``build/rockwood/views``)
+     - ``make eco-handoff`` (``build/rockwood_rev2/views``)
+
+The revision is made from the release 1.2 build. ``make eco-design`` applies
+``eco/rev2.patch`` (RTL and benches) to a copy in ``build/rockwood_rev2/src``, and
+``make eco-synth`` synthesises the copy with the base's script into the equivalence
+reference. ``make eco-metal`` applies ``eco/rev2.txt`` to a copy of the routed database:
+ten spares of the west block's group 1 (two AND2, two AO21, an AOI21, two INV, a NAND2, a
+NOR2 and a scan flip-flop) and ten new nets build the register, its next-state and reset
+gate and the changed read data. The register is clocked from ``clknet_leaf_0_core_clk_regs``,
+the always-on leaf of ``lost_count[0]``, which reaches core_clk through buffers alone.
+``signoff/rockwood_rev2.toml`` signs the revision off with the base frozen, and ``make
+eco-own-checks`` runs the project's own checks on its netlist with its chain report.
+``make signoff`` does all of it after the base's own sign-off.
 
 Open misses
 -----------

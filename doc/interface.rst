@@ -269,7 +269,7 @@ and the host repeats it.
    * - 0x00
      - ID
      - read
-     - 0x524B0001
+     - 0x524B0002
    * - 0x01
      - SPARES
      - read, write
@@ -280,7 +280,7 @@ and the host repeats it.
      - 0x87
    * - 0x03
      - STATUS
-     - read
+     - read, write
      - 0xC0
    * - 0x04
      - BIST
@@ -294,6 +294,9 @@ and the host repeats it.
      - COUNTS
      - read
      - 0
+
+The low byte of ID is the metal revision of the base. Release 1.2 reads 0x524B0001, and
+release 1.3, metal revision 2 of the same base, reads 0x524B0002.
 
 Other addresses read as zero and ignore writes. POWER and STATUS show live values, and
 their reset values assume power_good low. After core_rst_n the sequencer is in WAIT_LOW,
@@ -357,6 +360,16 @@ written to the result buffer.
      - the next result written to the buffer is flagged as the first after core_rst_n
    * - 7
      - analysis domain idle
+   * - 8
+     - lost region since cleared
+
+STATUS bit 8 is set in the cycle in which the lost-region count of COUNTS advances. A
+write to STATUS with data bit 8 set clears it in the cycle in which the write executes on
+the core side. The other bits of the write are ignored, and like every write it returns
+zero. A lost region counted in the same cycle as the clearing write keeps the bit set. A
+read never changes the bit, so a read whose data is lost to ring_rst_n loses nothing. The
+host can thus learn of lost regions without keeping a copy of COUNTS. Release 1.2 reads
+bit 8 as zero and ignores writes to STATUS.
 
 .. list-table:: BIST
    :header-rows: 1
@@ -477,7 +490,8 @@ harmless.
 
 ring_rst_n alone resets the ring node. A frame in flight is cut, and ring_out_frame is
 low while the reset is asserted. After the reset the site takes no new command until the
-acknowledge of an earlier one has fallen. Registers on the core side keep their values.
+acknowledge of an earlier one has fallen. Registers on the core side keep their values,
+STATUS bit 8 among them. core_rst_n clears STATUS bit 8.
 
 In the first cycle after core_rst_n is released, a record offered with fail_valid may be
 held off by fail_ready low and is accepted later. The ring node leaves reset on the third
@@ -512,7 +526,11 @@ Concurrent requests
      - the entry is discarded and the region reported lost
    * - ring register
      - a ring write and a core-side update of the same status register
-     - status registers are read only from the ring, so the order is free
+     - status registers other than STATUS bit 8 are read only from the ring, so the order
+       is free
+   * - STATUS bit 8
+     - a clearing write and a lost region counted in the same cycle
+     - the bit stays set
    * - SPARES register
      - a ring write and the first record of a region
      - the record takes the value held in the cycle it is accepted

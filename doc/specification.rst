@@ -383,6 +383,10 @@ records of an interrupted region are dropped, because its tag has already been r
 lost. The results seen at the ports in these cases are given in the Rockwood interface,
 sections Power sequence and Resets.
 
+Each lost-region result advances the lost-region count of COUNTS. From release 1.3 it
+also sets STATUS bit 8 in the same cycle, a bit that only core_rst_n and a ring write of
+1 to it clear, so that the host learns of lost regions without keeping a copy of COUNTS.
+
 Floorplan
 ---------
 
@@ -458,6 +462,19 @@ scan_mode has the following effects:
 
 VDD_SW must stay on in scan mode. Memory BIST runs March C- on each macro in turn, and is
 started and read through ring registers.
+
+Revisions
+---------
+
+Release 1.2 is the base. Release 1.3 is its metal revision 2: the base layers are
+unchanged, and spare cells of the west block, connected in metal, make ID read 0x524B0002
+and add STATUS bit 8 (Rockwood interface, section Register ring). The bit's register is a
+spare scan flop on an always-on core_clk leaf with no clock gate between it and core_clk,
+reset through its next-state gate like the rest of the always-on logic, and it is the
+906th flop of always-on chain 6. The frozen RTL, testbench and scripts of release 1.2
+stay as they are, so that make rebuilds its database. The change is kept as a patch of
+the RTL and benches, applied to a copy in the build folder, and as a change file of
+connections for the metal-only ECO stage. Both are described in the integration notes.
 
 Size
 ----

@@ -6,11 +6,11 @@ CHECK_BREAK ?=
 # a change file of connection changes, and a build folder of its own
 ECO_BASE ?= $(BUILD)/final.odb
 ECO_BASE_GDS ?= $(dir $(ECO_BASE))final.gds
-ECO_BUILD ?= $(BUILD)_eco
-CHANGE ?= eco/trial.txt
+ECO_BUILD ?= $(BUILD)_rev2
+CHANGE ?= eco/rev2.txt
 ECO_TRIAL ?= eco/trial.txt
 
-.PHONY: spare-list eco-metal base-check eco-trial
+.PHONY: spare-list eco-metal base-check eco-trial eco-masks eco-handoff eco-check-views
 
 define eco_stamp
 	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
@@ -29,10 +29,14 @@ spare-list: $(BUILD)/spares.txt
 
 eco-metal: base-check
 
+# the changed nets' guides on M2 to M4 (ECO_LAYERS empty: the base's layers, as for the trials of release 1.2)
+ECO_LAYERS ?= M2 M4
 $(ECO_BUILD)/eco_metal.stamp: flow/eco_metal.tcl flow/eco_route.tcl flow/eco_check.tcl $(FLOW_TCL) $(CHANGE) $(ECO_BASE) FORCE
-	$(eco_stamp)
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	@{ echo $(filter-out FORCE,$^) layers $(ECO_LAYERS); cat $(filter-out FORCE,$^); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(ECO_BUILD)/eco_metal.odb: $(ECO_BUILD)/eco_metal.stamp
-	BUILD=$(ECO_BUILD) ECO_BASE=$(ECO_BASE) CHANGE=$(CHANGE) $(OPENROAD) -exit -no_init -threads 4 flow/eco_metal.tcl \
+	BUILD=$(ECO_BUILD) ECO_BASE=$(ECO_BASE) CHANGE=$(CHANGE) ECO_LAYERS="$(ECO_LAYERS)" $(OPENROAD) -exit -no_init -threads 4 flow/eco_metal.tcl \
 		> $(ECO_BUILD)/logs/eco_metal.log 2>&1 || { tail -25 $(ECO_BUILD)/logs/eco_metal.log; exit 1; }
 
 $(ECO_BUILD)/6_final.stamp: flow/finish.tcl $(FLOW_TCL) $(ECO_BUILD)/eco_metal.odb FORCE
@@ -42,7 +46,9 @@ $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/6_final.stamp
 		> $(ECO_BUILD)/logs/finish.log 2>&1 || { tail -25 $(ECO_BUILD)/logs/finish.log; exit 1; }
 $(ECO_BUILD)/final.odb: $(ECO_BUILD)/6_final.odb
 	ln -sf 6_final.odb $@
-$(ECO_BUILD)/final.gds: $(ECO_BUILD)/6_final.odb flow/gds.py
+$(ECO_BUILD)/final.stamp: flow/gds.py $(ECO_BUILD)/6_final.odb FORCE
+	$(eco_stamp)
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.stamp
 	$(KLAYOUT) -zz -r flow/gds.py -rd manifest=$(ECO_BUILD)/6_final.stream -rd out=$@.tmp > $(ECO_BUILD)/logs/gds.log 2>&1 \
 		|| { tail -25 $(ECO_BUILD)/logs/gds.log; exit 1; }
 	mv $@.tmp $@
@@ -64,3 +70,19 @@ eco-trial: $(dir $(ECO_BASE))spares.txt
 		$(OPENROAD) -exit -no_init -threads 4 tests/scripts/eco_trial.tcl > $(ECO_BUILD)/logs/eco_trial.log 2>&1 \
 		|| { tail -25 $(ECO_BUILD)/logs/eco_trial.log; exit 1; }
 	@tail -1 $(ECO_BUILD)/logs/eco_trial.log
+
+# the GDS layers on which the change differs from the base: the masks that the revision needs. CHECK_BREAK=1
+# compares the base with itself, on which it must fail.
+LAYER_PROPERTIES ?= $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+eco-masks: $(ECO_BUILD)/final.gds
+	$(PYTHON_EXE) -B flow/mask_layers.py $(ECO_BASE_GDS) $(if $(CHECK_BREAK),$(ECO_BASE_GDS),$(ECO_BUILD)/final.gds) $(LAYER_PROPERTIES) \
+		> $(ECO_BUILD)/reports/mask_layers.txt.tmp || { cat $(ECO_BUILD)/reports/mask_layers.txt.tmp; exit 1; }
+	mv $(ECO_BUILD)/reports/mask_layers.txt.tmp $(ECO_BUILD)/reports/mask_layers.txt
+	@cat $(ECO_BUILD)/reports/mask_layers.txt
+
+# the hand-off views of the changed database, by the base's rules in its folder
+eco-handoff: $(ECO_BUILD)/final.gds
+	$(MAKE) handoff BUILD=$(ECO_BUILD) FINISH_FROM=eco_metal
+
+eco-check-views:
+	$(MAKE) check-views BUILD=$(ECO_BUILD) CHECKS=$(ECO_CHECKS)

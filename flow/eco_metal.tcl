@@ -7,7 +7,15 @@ read_db $::env(ECO_BASE)
 read_power_intent
 set block [ord::get_db_block]
 lassign $routing_layers bottom_layer top_layer
-set_routing_layers -signal $bottom_layer-$top_layer -clock M4-$top_layer
+set clock_bottom_layer M4
+
+# ECO_LAYERS bounds the changed nets' route guides, clock nets included, so that the change touches as few
+# masks as its nets allow
+if {[info exists ::env(ECO_LAYERS)] && $::env(ECO_LAYERS) ne ""} {
+    lassign $::env(ECO_LAYERS) bottom_layer top_layer
+    set clock_bottom_layer $bottom_layer
+}
+set_routing_layers -signal $bottom_layer-$top_layer -clock $clock_bottom_layer-$top_layer
 
 proc note {text} {
     set out [open $::build/reports/eco.txt a]
@@ -16,7 +24,7 @@ proc note {text} {
     puts $text
 }
 file delete $build/reports/eco.txt
-note "base: $::env(ECO_BASE), change: $::env(CHANGE)"
+note "base: $::env(ECO_BASE), change: $::env(CHANGE), guides on $bottom_layer to $top_layer"
 
 set unrouted 0
 foreach net [$block getNets] {
@@ -26,8 +34,10 @@ foreach net [$block getNets] {
 if {$unrouted} { error "the base is not routed: $unrouted nets of two pins or more have no wire" }
 
 # The change file holds connection changes only, one a line, applied in order:
+#   net NAME              a new signal net, for a spare's output
 #   disconnect INST PIN
 #   connect INST PIN NET
+#   ungated INST PIN      the clock pin must reach its clock port through buffers and inverters alone
 # Every line is checked against the pins' connections as the earlier lines leave them, and the file is
 # refused as a whole if any line fails.
 proc read_change {path} {
@@ -38,6 +48,7 @@ proc read_change {path} {
     set edits {}
     set faults {}
     set state {}
+    set new_nets {}
     set number 0
     foreach line [split $text \n] {
         incr number
@@ -45,8 +56,17 @@ proc read_change {path} {
         if {![llength $words]} continue
         lassign $words command inst_name pin_name net_name
         set where "line $number ([join $words])"
-        if {!($command eq "disconnect" && [llength $words] == 3) && !($command eq "connect" && [llength $words] == 4)} {
-            lappend faults "$where: not a connection change (disconnect INST PIN, connect INST PIN NET)"
+        if {$command eq "net" && [llength $words] == 2} {
+            if {[$block findNet $inst_name] ne "NULL" || $inst_name in $new_nets} {
+                lappend faults "$where: net $inst_name exists already"
+                continue
+            }
+            lappend new_nets $inst_name
+            lappend edits [list net $inst_name]
+            continue
+        }
+        if {!($command in {disconnect ungated} && [llength $words] == 3) && !($command eq "connect" && [llength $words] == 4)} {
+            lappend faults "$where: not a connection change (net NAME, disconnect INST PIN, connect INST PIN NET, ungated INST PIN)"
             continue
         }
         set inst [$block findInst $inst_name]
@@ -59,15 +79,23 @@ proc read_change {path} {
             dict set state $key [expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}]
         }
         set current [dict get $state $key]
-        if {$command eq "disconnect"} {
+        if {$command eq "ungated"} {
+            if {![$iterm isClocked]} { lappend faults "$where: $pin_name is not a clock pin"; continue }
+            lappend edits [list ungated $iterm]
+        } elseif {$command eq "disconnect"} {
             if {$current eq ""} { lappend faults "$where: $key is not connected"; continue }
             dict set state $key ""
             lappend edits [list disconnect $iterm [$block findNet $current]]
         } else {
+            if {$current ne ""} { lappend faults "$where: $key is on $current, disconnect it first"; continue }
+            if {$net_name in $new_nets} {
+                dict set state $key $net_name
+                lappend edits [list connect $iterm $net_name]
+                continue
+            }
             set net [$block findNet $net_name]
             if {$net eq "NULL"} { lappend faults "$where: no net $net_name"; continue }
             if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} { lappend faults "$where: $net_name is a supply net"; continue }
-            if {$current ne ""} { lappend faults "$where: $key is on $current, disconnect it first"; continue }
             dict set state $key $net_name
             lappend edits [list connect $iterm $net]
         }
@@ -90,25 +118,29 @@ proc net_drivers {net} {
     return $drivers
 }
 
+# the clock port behind a clock pin and the cells on the way, or an empty port and the path up to the first
+# cell that is not a buffer or an inverter
+proc clock_cells {iterm} {
+    set net [$iterm getNet]
+    set cells {}
+    while {$net ne "NULL" && [llength $cells] < 100} {
+        foreach port [$net getBTerms] { return [concat [list [$port getName]] $cells] }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        lappend cells "[$inst getName] ([[$inst getMaster] getName])"
+        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} break
+        set net [[$inst findITerm A] getNet]
+    }
+    return [concat [list ""] $cells]
+}
+
 proc driver_supply {driver} {
     if {[string match *dbBTerm* $driver]} { return [top_supply] }
     return [supply_of [$driver getInst]]
 }
 
 set edits [read_change $::env(CHANGE)]
-set nets {}
-set insts {}
-foreach edit $edits {
-    lassign $edit command iterm net
-    if {[lsearch -exact $nets $net] < 0} { lappend nets $net }
-    if {[lsearch -exact $insts [$iterm getInst]] < 0} { lappend insts [$iterm getInst] }
-}
-set before {}
-set old_drivers {}
-foreach net $nets {
-    dict set before [$net getName] [net_pins $net]
-    dict set old_drivers [$net getName] [lmap driver [net_drivers $net] { driver_supply $driver }]
-}
 set cells_before [llength [$block getInsts]]
 
 # The spares and their tie nets are dont_touch, and odb refuses any connection change there (ODB-0369,
@@ -123,7 +155,37 @@ foreach {kind objects} [list Inst [$block getInsts] Net [$block getNets]] {
     }
 }
 global_route -start_incremental
+
+set created {}
 foreach edit $edits {
+    if {[lindex $edit 0] ne "net"} continue
+    lappend created [odb::dbNet_create $block [lindex $edit 1]]
+    note "net [lindex $edit 1]"
+}
+set connections {}
+set clock_pins {}
+set nets {}
+set insts {}
+foreach edit $edits {
+    lassign $edit command iterm net
+    if {$command eq "net"} continue
+    if {$command eq "ungated"} {
+        lappend clock_pins $iterm
+        continue
+    }
+    if {![string match *dbNet* $net]} { set net [$block findNet $net] }
+    lappend connections [list $command $iterm $net]
+    if {[lsearch -exact $nets $net] < 0} { lappend nets $net }
+    if {[lsearch -exact $insts [$iterm getInst]] < 0} { lappend insts [$iterm getInst] }
+}
+set before {}
+set old_drivers {}
+foreach net $nets {
+    dict set before [$net getName] [net_pins $net]
+    dict set old_drivers [$net getName] [lmap driver [net_drivers $net] { driver_supply $driver }]
+}
+
+foreach edit $connections {
     lassign $edit command iterm net
     if {$command eq "disconnect"} {
         $iterm disconnect
@@ -162,8 +224,90 @@ foreach inst $insts {
         }
     }
 }
+foreach net $created {
+    set drivers [net_drivers $net]
+    if {![llength $drivers] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        lappend faults "new net [$net getName] needs a driver and a load"
+    }
+}
+foreach iterm $clock_pins {
+    set cells [clock_cells $iterm]
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {[lindex $cells 0] eq ""} {
+        lappend faults "$name is not clocked through buffers and inverters alone: [join [lrange $cells 1 end] { <- }]"
+    } else {
+        note "$name reaches [lindex $cells 0] through [expr {[llength $cells] - 1}] buffers and inverters and no clock gate"
+    }
+}
 if {[llength [$block getInsts]] != $cells_before} { lappend faults "the cell count changed" }
 if {[llength $faults]} { error "change refused after its edits:\n  [join $faults "\n  "]" }
+
+# the chains as the edits leave them, traced from each scan input through buffers, inverters and the scan
+# output clamps to the next flop's scan input, in the base's report format; polarity counts the flops' QN
+# and the inverters on the way
+proc chain_loads {net} {
+    set found {}
+    set pending [list [list $net 0]]
+    set seen {}
+    while {[llength $pending]} {
+        set pending [lassign $pending item]
+        lassign $item net inversions
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach port [$net getBTerms] { lappend found [list port [$port getName] $inversions] }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            set output [lindex [lmap other [$inst getITerms] { if {![$other isOutputSignal]} continue; set other }] 0]
+            if {([regexp {^(BUF|INV|HB)} $master] && $pin eq "A") || [string match *u_clamp_scan_out* [$inst getName]]} {
+                if {$output ne "" && [$output getNet] ne "NULL"} {
+                    lappend pending [list [$output getNet] [expr {$inversions + [string match INV* $master]}]]
+                }
+            } elseif {$pin eq "SI"} {
+                lappend found [list flop $inst $inversions]
+            }
+        }
+    }
+    return $found
+}
+set base_report [file join [file dirname $::env(ECO_BASE)] reports scan_chains.txt]
+set file [open $base_report]
+set base_lines [lrange [split [string trim [read $file]] \n] 1 end]
+close $file
+set out [open $build/reports/scan_chains.txt w]
+puts $out [format "%-5s %-7s %-9s %7s" chain supply clock flops]
+foreach line $base_lines {
+    lassign $line chain supply clock base_flops
+    set net [[$block findBTerm scan_in\[$chain\]] getNet]
+    set flops 0
+    set inversions 0
+    set ended 0
+    while {!$ended && $flops < 100000} {
+        set next ""
+        foreach load [chain_loads $net] {
+            lassign $load kind object steps
+            if {$kind eq "port" && $object eq "scan_out\[$chain\]"} {
+                set ended 1
+                incr inversions $steps
+            } elseif {$kind eq "flop" && $next eq ""} {
+                set next $object
+                set next_steps $steps
+            }
+        }
+        if {$ended || $next eq ""} break
+        incr flops
+        incr inversions [expr {$next_steps + 1}]
+        set net [[$next findITerm QN] getNet]
+        if {$net eq "NULL"} break
+    }
+    if {!$ended} { error "chain $chain does not reach scan_out\[$chain\] after $flops flops" }
+    puts $out [format "%-5d %-7s %-9s %7d" $chain $supply $clock $flops]
+    set polarity [expr {$inversions % 2 ? "inverting" : "non-inverting"}]
+    note "chain $chain: $flops flops (base $base_flops), $polarity ($inversions inversions)"
+}
+close $out
 
 # every net whose pins changed loses its wire, the spares' tie nets too, so that no stub of it is left on
 # a pin that now belongs to another net
@@ -193,6 +337,16 @@ proc write_lines {path lines} {
     set out [open $path w]
     foreach line $lines { puts $out $line }
     close $out
+}
+# The router goes above the guides where it likes (on the first run of this change, three nets took M5),
+# so a blockage over the die on the next layer up keeps it to ECO_LAYERS. It is taken off the routed
+# database.
+set blocked_layer ""
+if {$top_layer ne [lindex $routing_layers 1]} {
+    set blocked_layer [[[[ord::get_db_tech] findLayer $top_layer] getUpperLayer] getUpperLayer]
+    set die [$block getDieArea]
+    odb::dbObstruction_create $block $blocked_layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+    note "route kept below [$blocked_layer getName] by a blockage over the die"
 }
 save_stage eco_metal_edit
 file delete $build/eco_route_seconds.txt
@@ -244,6 +398,18 @@ odb::read_db $routed $input
 set routed_block [[$routed getChip] getBlock]
 foreach {kind name} $dont_touch {
     [$routed_block find$kind $name] setDoNotTouch 1
+}
+if {$blocked_layer ne ""} {
+    set die [$routed_block getDieArea]
+    set removed 0
+    foreach obstruction [$routed_block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[[$box getTechLayer] getName] ne [$blocked_layer getName] || [$box xMin] != [$die xMin] || [$box yMin] != [$die yMin]
+            || [$box xMax] != [$die xMax] || [$box yMax] != [$die yMax]} continue
+        odb::dbObstruction_destroy $obstruction
+        incr removed
+    }
+    if {$removed != 1} { error "the routed database holds $removed blockages over the die on [$blocked_layer getName], not one" }
 }
 note "dont_touch set again on [expr {[llength $dont_touch] / 2}] cells and nets"
 odb::write_db $routed $build/eco_metal.odb.tmp
