@@ -283,3 +283,84 @@ a fix in the flow or the RTL and names the run that covers it. The closure recor
      - medium
      - A buffer ahead of the always-on branch in that case.
      - Release 1.2 record, tree stage: -1.7 ps at SS, -2.6 ps at FF after one buffer.
+   * - E1
+     - The change of release 1.3 needs nets for the spares' outputs, which the routed
+       database does not hold, and the ECO stage connected pins only to existing nets,
+       so the change file was refused.
+     - high
+     - A ``net NAME`` line in the change file creates a signal net. The stage refuses a
+       name that exists and a new net without a driver and a load; every other rule
+       stays, and the release 1.2 trial still runs.
+     - The revision's ECO run and its sign-off (release 1.3 record); bad inputs in
+       ``tests/cases/eco`` (a net that exists, a net that nothing reads), each refused.
+   * - E2
+     - The new register on the nearest leaf of read_data's clock gate, which opens only
+       on a ring command, misses a lost region that comes with no ring traffic, and fails
+       equivalence against the ungated register of the patched synthesis.
+     - high
+     - The register takes ``clknet_leaf_0_core_clk_regs``, traced to core_clk through
+       buffers alone; the change file's ``ungated`` line makes the stage check it.
+     - Equivalence of the ECO netlist with the patched synthesis, and the bench run
+       ``test=lost_status`` (a loss with the ring idle) on the ECO netlist in
+       sign-off's gate simulation; ``tests/cases/eco/gated_clock.txt`` is refused by
+       the stage.
+   * - E3
+     - A bit cleared on read is lost when ring_rst_n cuts the ring side before the read
+       data returns.
+     - medium
+     - The bit is cleared by writing 1, never by a read.
+     - ``test=lost_status``: ring_rst_n 30 to 56 ring cycles into a STATUS read leaves
+       the bit set.
+   * - E4
+     - One more flop in chain 6 changes its length and polarity, so patterns built from
+       the release 1.2 notes fail.
+     - low
+     - The ECO stage traces the chains and writes its own chain report; the integration
+       notes give chain 6 as 906 flops with a true output in release 1.3.
+     - ``make eco-own-checks``: the scan shift simulation through all 8 chains on the ECO
+       netlist from that report.
+   * - L13
+     - The release 1.2 run was one ``make signoff`` continued by its content stamps across
+       three flow changes, so no single run at one commit had made the release.
+     - medium
+     - One ``make signoff`` from a clean checkout of fd2b249 read SIGNOFF PASS (28
+       passed, lock included, every own script passing) in 237 min, with runs/signoff.csv
+       unchanged by its --record, the router's markers after each pass equal to the
+       release record's and 11,234 hold buffers. Release 1.3 is one uninterrupted run at
+       one commit.
+     - That run; the release 1.3 record.
+   * - L14
+     - Setup +0.3 ps at SS (u_uf1's op_union register to a u_solve clock-gate enable),
+       the thinnest of the three releases.
+     - medium
+     - The ECO leaves the analysis domain alone.
+     - The revision's sign-off gives the same worst setup and hold paths as release 1.2
+       to 0.01 ps (release 1.3 record).
+   * - L15
+     - 11,234 hold buffers (14.1% of the logic cells), 1,397 more than release 1.1, on a
+       clock tree that the tree stage corrects after the tree builder (registers moved
+       between leaves, the domain gate moved up, a buffer ahead of the always-on branch).
+     - low
+     - Open, for a later job on a new base: a metal revision keeps the base's tree.
+     - None.
+   * - L16
+     - Detailed route takes 2 h 19 min 30 s at 12 threads.
+     - low
+     - Open.
+     - None.
+   * - L17
+     - The text left open when the COUNTS lost-region count advances. It advances when a
+       lost result is written to the result buffer, which waits while both entries are
+       held, and STATUS bit 8 follows it.
+     - low
+     - The interface says so.
+     - ``test=lost_status`` reads the bit only after the lost results have left.
+   * - L18
+     - A ring command whose request reaches the core side in the first cycle after the
+       core reset's synchronizer releases is reported lost (bit 44), although core_rst_n
+       was already high when it was sent. The text does not say from which cycle after
+       the release a command executes.
+     - low
+     - Open: the interface's Resets section gives no such bound, and no test places a
+       request on that cycle.
+     - None.

@@ -431,6 +431,9 @@ bit 8 as zero and ignores writes to STATUS.
    * - 31:16
      - lost regions, wrapping at 16 bits
 
+The lost-region count advances in the cycle in which a lost result is written to the
+result buffer, so it waits with the result while both buffer entries are held.
+
 The sequencer state codes are given in the Rockwood specification, section Clocks,
 resets and power.
 
