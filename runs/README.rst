@@ -228,3 +228,13 @@ beside this file give the cause and the fix.
      - 0
      - 36,666 (die)
      - ``eco_trial_1_2.rst``
+   * - metal revision 2, development on the release 1.2 build
+     - 0198ef6
+     - sign-off of the revision (``make eco-signoff``): SIGNOFF PASS (30 passed)
+     - +0.0003
+     - 0
+     - +0.002 (FF)
+     - none
+     - 0
+     - 36,666 (die)
+     - ``release_1_3.rst``

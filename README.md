@@ -121,7 +121,7 @@ cell and macro views. Nothing of it is copied into this repository.
 
 | command | does |
 |---|---|
-| `.ci/run` | what continuous integration runs: model, cases, unit benches, the bench through `signoff`, the flow through placement, `signoff --early` and the placed-design check |
+| `.ci/run` | what continuous integration runs: model, cases, unit benches, the bench through `signoff`, the revision's patched design and bench (`make eco-check-design`), the flow through placement, `signoff --early` and the placed-design check |
 | `make check-bench` | `signoff run signoff/rockwood.toml --only lock,design,bench,coverage,mutants` |
 | `make place` | synthesis, scan swap, floorplan, power grid and placement into `build/rockwood` |
 | `make route eco finish gds` | clock tree, routing, the ECO on the routed database (ECO=1 by default: the targeted one, its nets routed against the rest held fixed; ECO=vt the metal-free one), the final database and GDS |
@@ -129,10 +129,15 @@ cell and macro views. Nothing of it is copied into this repository.
 | `make own-checks` | the project's scripts on the final netlist: scan shift, four-state, isolation, BIST, figures, IR |
 | `make check-views` | reads the hand-off views back and compares the Liberty models' port timing with the block's |
 | `make ir-maps` | one small static IR drop map per rail from the last sign-off run, into `runs/` |
-| `make signoff` | (ECO=1 by default, the targeted ECO with its route; ECO=vt the metal-free ECO, ECO=0 none) rebuilds to GDS, runs every own script (all of them, even after one fails) and then `signoff run signoff/rockwood.toml -j 10 --record`, which writes `runs/signoff.csv`; it fails if any of them fails |
+| `make signoff` | (ECO=1 by default, the targeted ECO with its route; ECO=vt the metal-free ECO, ECO=0 none) rebuilds the base to GDS, runs every own script (all of them, even after one fails) and then `signoff run signoff/rockwood.toml -j 10 --record`; beside them it builds the revision, and then runs `make eco-signoff`. Both sign-off runs write their rows of `runs/signoff.csv`; it fails if any step fails |
 | `make spare-list` | one line a spare cell of the final database (name, master, supply, place, group, free or used) |
 | `make eco-trial` | writes a trial change file (`eco/trial.txt`) from the release database's timing and spare list |
-| `make eco-metal CHANGE=FILE` | the metal-only ECO: applies the change file to the routed release database in `build/rockwood_eco`, routes only the changed nets against the rest held fixed, finishes, streams the GDS and runs the base check (`CHECK_BREAK=1 make base-check` moves one cell in the check's copy, on which it must fail); `signoff run signoff/rockwood_eco.toml` signs the copy off with the base frozen |
+| `make eco-design`, `make eco-synth` | the revision's patched design: `eco/rev2.patch` applied to a copy of the RTL and benches in `build/rockwood_rev2/src`, and its synthesis by the base's script (the equivalence reference) |
+| `make eco-metal` | the metal-only ECO: applies the change file (`CHANGE`, default `eco/rev2.txt`) to a copy of the routed release database in `build/rockwood_rev2`, routes only the changed nets against the rest held fixed on M2 to M4 (`ECO_LAYERS`), writes the revision's chain report, finishes, streams the GDS and runs the base check (`make CHECK_BREAK=1 base-check` moves one cell in the check's copy, on which it must fail); the release 1.2 trial: `make eco-metal CHANGE=eco/trial.txt ECO_BUILD=build/rockwood_eco ECO_LAYERS=` and `signoff/rockwood_eco.toml` |
+| `make eco-masks` | lists the GDS layers on which the change differs from the base (`CHECK_BREAK=1` compares the base with itself and must fail) |
+| `make eco-check-units`, `make eco-own-checks` | the patched unit benches; the own scripts on the ECO's netlist with its chain report |
+| `make eco-signoff` | all of the ECO and then `signoff run signoff/rockwood_rev2.toml -j 10 --record`, the revision signed off with the base frozen |
+| `make eco-handoff`, `make eco-check-views` | the revision's hand-off views in `build/rockwood_rev2/views`, read back and compared with its database |
 | `make check-mutant-proofs` | the equivalence proofs of the three mutant survivors (Yosys) and the engine cross-check (Python) |
 | `python3 model/gen_cases.py` | regenerates the bench cases in `tests/cases` from the reference model |
 
