@@ -10,7 +10,7 @@ FLOW_TCL := flow/settings.tcl flow/procs.tcl
 CONSTRAINTS := constraints/common.sdc constraints/func.sdc constraints/sleep.sdc constraints/shift.sdc constraints/rockwood.upf
 
 .PHONY: synth scan floorplan pdn place flow check-placed clean-flow FORCE
-.PHONY: check-tools check-model check-cases check-units check-bench check-early signoff signoff-base
+.PHONY: check-tools check-model check-cases check-units check-bench check-early signoff signoff-base own-checks-base
 
 synth: $(BUILD)/synth.v
 scan: $(BUILD)/1_scan.odb
@@ -90,21 +90,22 @@ check-early: $(BUILD)/3_place.odb
 	$(SIGNOFF) run signoff/rockwood.toml --early $(BUILD)/3_place.odb --out build/signoff-early
 
 # The full sign-off run, of the base and of its metal revision. On the base, every own check (all of them, even
-# after one fails, four at a time, each one's lines kept together) and then signoff; beside them, the ECO on
-# the base's routed database: the patched design, its synthesis and unit benches, the change, finish, GDS, base
-# check and mask list. Then the own checks on the ECO's netlist and signoff of the ECO. Both signoff runs
+# after one fails, four at a time, each one's lines kept together) beside signoff; beside them, the ECO on the
+# base's routed database: the patched design, its synthesis and unit benches, the change, finish, GDS, base
+# check and mask list. Then the own checks on the ECO's netlist beside signoff of the ECO. Both signoff runs
 # --record into runs/signoff.csv. It fails if any of them fails.
 SIGNOFF_ARGS ?= -j 10 --record
 signoff: gds
 	status=0; \
-	$(MAKE) -k -j 2 signoff-base eco-build || status=1; \
-	$(MAKE) -k eco-signoff || status=1; \
+	$(MAKE) -k -j 3 -O own-checks-base signoff-base eco-build || status=1; \
+	$(MAKE) -k -j 2 -O eco-own-checks eco-signoff-run || status=1; \
 	exit $$status
 
+own-checks-base:
+	$(MAKE) -k -j 4 -O own-checks
+
 signoff-base:
-	status=0; $(MAKE) -k -j 4 -O own-checks || status=1; \
-	$(SIGNOFF) run signoff/rockwood.toml $(SIGNOFF_ARGS) || status=1; \
-	exit $$status
+	$(SIGNOFF) run signoff/rockwood.toml $(SIGNOFF_ARGS)
 
 include flow/backend.mk
 include tests/checks.mk

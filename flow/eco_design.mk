@@ -6,7 +6,7 @@ ECO_PATCH ?= eco/rev2.patch
 ECO_SRC = $(ECO_BUILD)/src
 ECO_COPIED := rtl tb macros design.json tests/unit
 
-.PHONY: eco-design eco-synth eco-check-units eco-check-bench eco-check-design eco-own-checks eco-build eco-signoff
+.PHONY: eco-design eco-synth eco-check-units eco-check-bench eco-check-design eco-own-checks eco-build eco-signoff eco-signoff-run
 
 eco-design: $(ECO_BUILD)/design.json
 eco-synth: $(ECO_BUILD)/synth.v
@@ -58,5 +58,8 @@ eco-build: eco-synth base-check eco-masks eco-check-units
 
 eco-signoff: eco-build
 	status=0; $(MAKE) eco-own-checks || status=1; \
-	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) eco-signoff-run || status=1; \
 	exit $$status
+
+eco-signoff-run: eco-build
+	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_ARGS)

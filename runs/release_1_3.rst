@@ -96,3 +96,55 @@ and 22 errors in ring_tb). No mutant of the sign-off draw fell in the new logic,
 faults of it were made by hand in scratch copies, and the patched benches caught each
 (two of them only in the unit bench: the clear winning over a same-cycle loss, and a clear
 taken on the synchronized request instead of the execute cycle).
+
+Before and after, release 1.2 against the revision on its build (``make eco-signoff``
+above; the release 1.2 column is its sign-off and ``runs/signoff.csv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Revision 2, development
+   * - ID, STATUS bit 8
+     - 0x524B0001, reads 0
+     - 0x524B0002, lost region since cleared
+   * - instances, logic cells
+     - 180,018, 79,692
+     - 180,018, 79,692 (10 spares now used)
+   * - nets
+     -
+     - 10 new, 33 routed again (30 changed, 3 held neighbours)
+   * - wire length
+     - 651,899 um
+     - 652,117 um
+   * - masks
+     -
+     - M1, V1, M2, V2, M3, V3, M4 differ
+   * - setup, SS (func)
+     - +0.306 ps
+     - +0.306 ps, the same path
+   * - hold, FF (func)
+     - +1.569 ps
+     - +1.569 ps, the same path
+   * - port skew, core_clk, sleep SS
+     - 47.54 ps
+     - 47.47 ps
+   * - clock slew at TT
+     - 45.90 ps
+     - 45.90 ps
+   * - IR drop VSS, VDD_SW, VDD
+     - 2.11%, 1.44%, 0.34%
+     - 2.11%, 1.44%, 0.34%
+   * - power, workload at TT
+     - 58.40 mW
+     - 58.40 mW
+   * - timed endpoints
+     - 54,426
+     - 54,432
+   * - synthesized cells (equivalence reference)
+     - 61,774
+     - 61,871 (the patched RTL)
+   * - scan chain 6
+     - 905 flops, output inverted
+     - 906 flops, output true

@@ -23,6 +23,20 @@ registers in [doc/interface.rst](doc/interface.rst), the integration notes in
 
 ## Status
 
+Release 1.3, metal revision 2 of the release 1.2 base, is built and signed off in
+development but not yet released. ID reads 0x524B0002 and STATUS bit 8 is the lost region
+since cleared (see [doc/interface.rst](doc/interface.rst)); ten spares of the west block
+and ten new nets make the change in metal, on the masks M1, V1, M2, V2, M3, V3 and M4
+alone, and scan chain 6 grows to 906 flops with a true output. The RTL and bench change
+is `eco/rev2.patch` and the connections are `eco/rev2.txt`, both applied by make. On the
+release 1.2 build, `make eco-signoff` read **SIGNOFF PASS** for the revision with 30
+checks passed and every own script passing on its netlist, with the same worst paths as
+release 1.2 to 0.01 ps
+([runs/release_1_3.rst](runs/release_1_3.rst)). The release itself is one `make signoff`
+from a clean checkout at one commit, which rebuilds and signs off the base and then the
+revision; it takes about five hours here and has not been run to its end yet. Until it
+has, release 1.2 is the signed-off release.
+
 Release 1.2 is signed off: one `make signoff` from a clean checkout (commit eba510f,
 `build/` a new empty link under `/var/cache`, continued by its content stamps to commit
 63f7506 after three flow changes, listed in [runs/release_1_2.rst](runs/release_1_2.rst))
@@ -91,6 +105,9 @@ signed off; its figures stay in the closure record.
 
 Open:
 
+- Release 1.3 has no release run yet: one `make signoff` from a clean checkout at one
+  commit, then `signoff run signoff/rockwood_rev2.toml --release`, `make eco-handoff`
+  and `make eco-check-views` on the same build.
 - The route time: 2 h 19 min 30 s at 12 threads for release 1.2 (2 h 01 min for release
   1.1), the first two passes over the whole block about an hour of it.
 - The smallest margins of release 1.2 at sign-off: setup +0.3 ps at SS (u_uf1's
