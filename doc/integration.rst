@@ -461,7 +461,10 @@ gate and the changed read data. The register is clocked from ``clknet_leaf_0_cor
 the always-on leaf of ``lost_count[0]``, which reaches core_clk through buffers alone.
 ``signoff/rockwood_rev2.toml`` signs the revision off with the base frozen, and ``make
 eco-own-checks`` runs the project's own checks on its netlist with its chain report.
-``make signoff`` does all of it after the base's own sign-off.
+``make signoff`` builds the revision beside the base's own checks and sign-off, and then
+signs it off. On the release 1.2 build the revision read SIGNOFF PASS with the same worst
+paths as release 1.2; its release run from one clean checkout is still to be made, so
+release 1.2 stays the signed-off release until then.
 
 Open misses
 -----------
