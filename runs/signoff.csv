@@ -27,3 +27,17 @@ rockwood_eco,setup_slack_ns,0.000293
 rockwood_eco,synth_cells,61774
 rockwood_eco,timed_endpoints,54430
 rockwood_eco,wire_length_um,651966
+rockwood_rev2,bench_region_cycles,5337
+rockwood_rev2,cell_area_um2,11361.9
+rockwood_rev2,core_area_um2,34487.2
+rockwood_rev2,die_area_um2,36666.1
+rockwood_rev2,excepted_endpoints,576
+rockwood_rev2,exceptions,34
+rockwood_rev2,hold_slack_ns,0.001569
+rockwood_rev2,max_delays_ns,1.25
+rockwood_rev2,period_ns,1.25
+rockwood_rev2,power_mw,58.3971
+rockwood_rev2,setup_slack_ns,0.000306
+rockwood_rev2,synth_cells,61871
+rockwood_rev2,timed_endpoints,54432
+rockwood_rev2,wire_length_um,652117
