@@ -10,7 +10,7 @@ ECO_BUILD ?= $(BUILD)_rev2
 CHANGE ?= eco/rev2.txt
 ECO_TRIAL ?= eco/trial.txt
 
-.PHONY: spare-list eco-metal base-check eco-trial eco-masks eco-handoff eco-check-views
+.PHONY: spare-list eco-metal base-check eco-trial eco-masks eco-handoff eco-check-views eco-picture
 
 define eco_stamp
 	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
@@ -86,3 +86,9 @@ eco-handoff: $(ECO_BUILD)/final.gds
 
 eco-check-views:
 	$(MAKE) check-views BUILD=$(ECO_BUILD) CHECKS=$(ECO_CHECKS)
+
+# the change's wiring around the west block: unchanged in grey, new in red, taken out in blue
+ECO_PICTURE ?= runs/rev2_change.png
+ECO_PICTURE_WINDOW ?= 5 10 45 45
+eco-picture: $(ECO_BUILD)/final.gds
+	$(PYTHON_EXE) -B flow/eco_picture.py $(ECO_BASE_GDS) $(ECO_BUILD)/final.gds $(ECO_PICTURE) --window $(ECO_PICTURE_WINDOW) --width 800

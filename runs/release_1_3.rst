@@ -87,6 +87,11 @@ The change was first built on the release 1.2 build (the run of ``release_1_2.rs
   1.2 to 0.01 ps: setup +0.306 ps at SS (``u_uf1``'s op_union to ``u_solve/_3801_/ENA``),
   hold +1.569 ps at FF. Port skew 47.47 ps (sleep, SS; release 1.2 47.54 ps).
 
+The change's wiring (``make eco-picture``, ``rev2_change.png``): 5 to 45 um by 10 to 45
+um of the west block, unchanged wiring in grey, new in red, taken out in blue. The new
+nets meet at spare group 1 (about 14 um, 22 um); the long runs north are the clock leaf
+and the reset net.
+
 The same-cycle case of the bit (a lost region in the cycle of the clearing write) is in
 the patched unit bench of the ring registers, which sweeps the loss from two cycles
 before to three after the write's execute cycle and requires the bit to flip exactly

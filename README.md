@@ -32,7 +32,9 @@ is `eco/rev2.patch` and the connections are `eco/rev2.txt`, both applied by make
 release 1.2 build, `make eco-signoff` read **SIGNOFF PASS** for the revision with 30
 checks passed and every own script passing on its netlist, with the same worst paths as
 release 1.2 to 0.01 ps
-([runs/release_1_3.rst](runs/release_1_3.rst)). The release itself is one `make signoff`
+([runs/release_1_3.rst](runs/release_1_3.rst)). The change's wiring in the west block,
+new in red and taken out in blue (`make eco-picture`, on that build):
+[runs/rev2_change.png](runs/rev2_change.png). The release itself is one `make signoff`
 from a clean checkout at one commit, which rebuilds and signs off the base and then the
 revision; it takes about five hours here and has not been run to its end yet. Until it
 has, release 1.2 is the signed-off release.
@@ -154,6 +156,7 @@ cell and macro views. Nothing of it is copied into this repository.
 | `make eco-masks` | lists the GDS layers on which the change differs from the base (`CHECK_BREAK=1` compares the base with itself and must fail) |
 | `make eco-check-units`, `make eco-own-checks` | the patched unit benches; the own scripts on the ECO's netlist with its chain report |
 | `make eco-signoff` | all of the ECO and then `signoff run signoff/rockwood_rev2.toml -j 10 --record`, the revision signed off with the base frozen |
+| `make eco-picture` | a picture of the change's wiring around the west block, new wiring in red and wiring taken out in blue |
 | `make eco-handoff`, `make eco-check-views` | the revision's hand-off views in `build/rockwood_rev2/views`, read back and compared with its database |
 | `make check-mutant-proofs` | the equivalence proofs of the three mutant survivors (Yosys) and the engine cross-check (Python) |
 | `python3 model/gen_cases.py` | regenerates the bench cases in `tests/cases` from the reference model |
