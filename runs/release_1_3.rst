@@ -89,8 +89,7 @@ The change was first built on the release 1.2 build (the run of ``release_1_2.rs
 
 The change's wiring (``make eco-picture``, ``rev2_change.png``): 5 to 45 um by 10 to 45
 um of the west block, unchanged wiring in grey, new in red, taken out in blue. The new
-nets meet at spare group 1 (about 14 um, 22 um); the long runs north are the clock leaf
-and the reset net.
+nets meet at spare group 1 (about 14 um, 22 um).
 
 The same-cycle case of the bit (a lost region in the cycle of the clearing write) is in
 the patched unit bench of the ring registers, which sweeps the loss from two cycles
