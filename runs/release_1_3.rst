@@ -69,12 +69,23 @@ The change was first built on the release 1.2 build (the run of ``release_1_2.rs
   old wires of the clock leaf and of the reset and address nets ran on M4, so M4 and V3
   change whatever layers the new route takes.
 - Base check: PASS for the database (180,018 instances, 0 added, removed, with another
-  master, turned or moved) and for the GDS. ``make CHECK_BREAK=1 eco-masks`` (the base
-  against itself) fails: "FAIL no layer differs between the base and the change".
+  master, turned or moved) and for the GDS. On its bad input (``make CHECK_BREAK=1
+  base-check``, one cell moved 0.054 um east in the check's copy) both parts fail: "FAIL
+  base check, database: instances that differ from the base: 1" and "FAIL base check,
+  GDS: the top cell's cell instances differ from the base". ``make CHECK_BREAK=1
+  eco-masks`` (the base against itself) fails: "FAIL no layer differs between the base
+  and the change".
+- The release 1.2 trial with the changed stage (``make eco-metal CHANGE=eco/trial.txt
+  ECO_BUILD=build/rockwood_eco ECO_LAYERS=``): 18 nets and 13 held neighbours in 4
+  rounds, 7 min 46 s of routing at 12 threads, base check PASS; its sign-off was not run
+  again.
 - ``make eco-own-checks``: all pass. Scan shift through 8 chains from the ECO's chain
   report ("chain 6: 906 flops, pattern out after 906 cycles"), four-state and isolation
   simulations, BIST on the netlist (planted stuck bit: BIST_FAIL 0x004), figures, hold
   classes, IR at 1.25 times (VDD 0.40%, VDD_SW 1.70%).
+- ``make eco-handoff`` and ``make eco-check-views``: LEF and both netlists read back,
+  the late and early Liberty models within 0.39 ps of the revision's block at every
+  corner (PASS at slow, typical and fast).
 - ``make eco-check-units``: ring_tb (STATUS bit 8, the same-cycle sweep among them),
   power_sequencer_tb, result_buffer_tb and mbist_tb pass.
 - ``make eco-signoff`` (``signoff run signoff/rockwood_rev2.toml -j 6``): SIGNOFF PASS,
@@ -86,6 +97,16 @@ The change was first built on the release 1.2 build (the run of ``release_1_2.rs
   added, removed, moved or resized) pass, ``nets_rerouted`` 33. Worst paths as release
   1.2 to 0.01 ps: setup +0.306 ps at SS (``u_uf1``'s op_union to ``u_solve/_3801_/ENA``),
   hold +1.569 ps at FF. Port skew 47.47 ps (sleep, SS; release 1.2 47.54 ps).
+
+``make signoff`` on the same build then ran the base's own checks beside its sign-off and
+the revision's build, and the revision's own checks beside its sign-off: SIGNOFF PASS for
+the base (28 passed) and for the revision (29 passed, ``--record`` writing its rows of
+``runs/signoff.csv``), every own script passing on both netlists.
+
+A clean-checkout ``make signoff`` of commit 0198ef6 was started as a first try of the
+release run. Its detailed route was killed by the kernel at 80% of the first pass (30.3
+GB, with the development sign-off above beside it on the 47 GB machine); the route alone
+peaks at 36.5 GB. The release run must have the machine to itself from detailed route on.
 
 The change's wiring (``make eco-picture``, ``rev2_change.png``): 5 to 45 um by 10 to 45
 um of the west block, unchanged wiring in grey, new in red, taken out in blue. The new
