@@ -470,11 +470,11 @@ Release 1.2 is the base. Release 1.3 is its metal revision 2: the base layers ar
 unchanged, and spare cells of the west block, connected in metal, make ID read 0x524B0002
 and add STATUS bit 8 (Rockwood interface, section Register ring). The bit's register is a
 spare scan flop on an always-on core_clk leaf with no clock gate between it and core_clk,
-reset through its next-state gate like the rest of the always-on logic, and it is the
-906th flop of always-on chain 6. The frozen RTL, testbench and scripts of release 1.2
-stay as they are, so that make rebuilds its database. The change is kept as a patch of
-the RTL and benches, applied to a copy in the build folder, and as a change file of
-connections for the metal-only ECO stage. Both are described in the integration notes.
+reset through its next-state gate like the rest of the always-on logic, and stitched into
+always-on chain 6, which then holds 906 flops. The frozen RTL, testbench and scripts of
+release 1.2 stay as they are, so that make rebuilds its database. The change is kept as a
+patch of the RTL and benches, applied to a copy in the build folder, and as a change file
+of connections for the metal-only ECO stage. Both are described in the integration notes.
 
 Size
 ----
