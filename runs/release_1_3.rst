@@ -103,6 +103,10 @@ the revision's build, and the revision's own checks beside its sign-off: SIGNOFF
 the base (28 passed) and for the revision (29 passed, ``--record`` writing its rows of
 ``runs/signoff.csv``), every own script passing on both netlists.
 
+``signoff run signoff/rockwood_rev2.toml --release`` on the same build, from the project's
+checkout (locked limits compared): SIGNOFF PASS, 30 passed, lock and record among them, in
+16 min at -j 10.
+
 A clean-checkout ``make signoff`` of commit 0198ef6 was started as a first try of the
 release run. Its detailed route was killed by the kernel at 80% of the first pass (30.3
 GB, with the development sign-off above beside it on the 47 GB machine); the route alone
