@@ -111,6 +111,9 @@ A clean-checkout ``make signoff`` of commit 0198ef6 was started as a first try o
 release run. Its detailed route was killed by the kernel at 80% of the first pass (30.3
 GB, with the development sign-off above beside it on the 47 GB machine); the route alone
 peaks at 36.5 GB. The release run must have the machine to itself from detailed route on.
+A sign-off run of the base alone at -j 10 then peaked at 19.5 GB of the machine's memory
+(sampled every 3 s), and the revision's route at 9.6 GB in the router's own count, so
+``make signoff`` runs them side by side only after the base's route.
 
 The change's wiring (``make eco-picture``, ``rev2_change.png``): 5 to 45 um by 10 to 45
 um of the west block, unchanged wiring in grey, new in red, taken out in blue. The new
