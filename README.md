@@ -29,9 +29,13 @@ since cleared (see [doc/interface.rst](doc/interface.rst)); ten spares of the we
 and ten new nets make the change in metal, on the masks M1, V1, M2, V2, M3, V3 and M4
 alone, and scan chain 6 grows to 906 flops with a true output. The RTL and bench change
 is `eco/rev2.patch` and the connections are `eco/rev2.txt`, both applied by make. On the
-release 1.2 build, `make eco-signoff` read **SIGNOFF PASS** for the revision with 30
-checks passed and every own script passing on its netlist, with the same worst paths as
-release 1.2 to 0.01 ps
+release 1.2 build (development runs, not the release run), `make eco-signoff` at commit
+0198ef6 read **SIGNOFF PASS** for the revision with 30 checks passed and every own script
+passing on its netlist, with the same worst paths as release 1.2 to 0.01 ps; `make
+signoff` at b189a8c read SIGNOFF PASS for the base (28 passed) and the revision (29
+passed), and `signoff run signoff/rockwood_rev2.toml --release` at 7f8f057 read SIGNOFF
+PASS (30 passed). The table below keeps release 1.2's figures; signoff/pending is empty,
+since no sign-off check of either level fails
 ([runs/release_1_3.rst](runs/release_1_3.rst)). The change's wiring in the west block,
 new in red and taken out in blue (`make eco-picture`, on that build):
 [runs/rev2_change.png](runs/rev2_change.png). The release itself is one `make signoff`
