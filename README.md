@@ -33,7 +33,7 @@ release 1.2 build (development runs, not the release run), `make eco-signoff` at
 0198ef6 read **SIGNOFF PASS** for the revision with 30 checks passed and every own script
 passing on its netlist, with the same worst paths as release 1.2 to 0.01 ps; `make
 signoff` at b189a8c read SIGNOFF PASS for the base (28 passed) and the revision (29
-passed), and `signoff run signoff/rockwood_rev2.toml --release` at 7f8f057 read SIGNOFF
+passed), and `signoff run signoff/rockwood_rev2.toml --release` at 07e1cc0 read SIGNOFF
 PASS (30 passed). The table below keeps release 1.2's figures; signoff/pending is empty,
 since no sign-off check of either level fails
 ([runs/release_1_3.rst](runs/release_1_3.rst)). The change's wiring in the west block,
