@@ -226,11 +226,13 @@ Power handshake with the board
 
 The board switches VDD_SW on when power_request rises and raises power_good when the rail
 is good. It switches the rail off when power_request falls and lowers power_good when it
-has done so. power_good is synchronized inside the block and may change at any time. The
-block takes no power-up command until it has seen power_good low after power_request
-fell, so a board may take as long as it needs to switch the rail off. The board must keep
-VDD_SW on while scan_mode is set, because the block holds power_request high and its
-clamps open in scan mode.
+has done so. power_good is asynchronous and is synchronized inside the block. When VDD_SW
+is lost other than by a power-down, power_good must fall at least 6 ns before VDD_SW
+leaves its operating range, so that the clamps and the domain reset are in place first
+(Rockwood specification, section Clocks, resets and power). The block takes no power-up
+command until it has seen power_good low after power_request fell, so a board may take as
+long as it needs to switch the rail off. The board must keep VDD_SW on while scan_mode is
+set, because the block holds power_request high and its clamps open in scan mode.
 
 Resets
 ------
@@ -239,7 +241,8 @@ core_rst_n is shared with the fail-capture block, so that both start at a region
 boundary. ring_rst_n is the ring's own reset. Both are active low and may be asserted
 asynchronously. Each is synchronized in both edges inside the block, which takes two
 cycles of its clock, and the block's ports are held inactive from the moment the pin
-falls.
+falls. core_rst_n and ring_rst_n must each be held low for at least four cycles of their
+own clock, with the clock running.
 
 Ring
 ----

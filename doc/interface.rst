@@ -209,10 +209,12 @@ each line first appeared in an accepted record of the region that was not droppe
 fields are zero. For an irreparable, host or lost result, words 1 to 4 and the used
 counts are zero. A lost result also has zero solve cycles, Rs and Cs.
 
-While result_ready is low, finished results wait in the two-entry result buffer. A solved
-region whose entry cannot be written holds its bank, and the other bank collects one more
-region. The region after that waits with fail_ready low, so four regions can be taken
-while the host holds result_ready low. No result is lost or reordered.
+While result_ready is low, finished results wait in the two-entry result buffer. An entry
+is free again once the fourth word of its result has been taken, because the port register
+then holds the fifth. A solved region whose entry cannot be written holds its bank, and
+the other bank collects one more region. The region after that waits with fail_ready low,
+so four regions can be taken while the host holds result_ready low. No result is lost or
+reordered.
 
 Register ring
 -------------
@@ -359,7 +361,8 @@ written to the result buffer.
    * - 6
      - the next result written to the buffer is flagged as the first after core_rst_n
    * - 7
-     - analysis domain idle
+     - analysis domain off, or running with no region being collected, solved or waiting
+       for a result entry
    * - 8
      - lost region since cleared
 
@@ -468,15 +471,16 @@ it takes another power-up command.
    * - REQUEST
      - nothing, the sequencer keeps waiting
    * - RESET, RELEASE
-     - clamps and reset at once, error bit set, WAIT_LOW (no region can be pending)
+     - clamps and reset, error bit set, WAIT_LOW (no region can be pending)
    * - RUN, DRAIN, DOWN
-     - clamps and reset at once, error bit set, WAIT_LOW, a lost result for every
-       pending region, and a result entry being written is discarded
+     - clamps and reset, error bit set, WAIT_LOW, a lost result for every pending
+       region, and a result entry being written is discarded
 
-The region-open bit keeps its value through a loss. If it is set when the domain is
-running again, the remaining records of the interrupted region, up to and including its
-last, are accepted and dropped and give no further result. While lost results wait for
-the buffer, no new region is accepted.
+The delay from the fall of power_good to the clamps and the domain reset is given in the
+Rockwood specification, section Clocks, resets and power. The region-open bit keeps its
+value through a loss. If it is set when the domain is running again, the remaining records
+of the interrupted region, up to and including its last, are accepted and dropped and give
+no further result. While lost results wait for the buffer, no new region is accepted.
 
 Resets
 ------
@@ -484,17 +488,19 @@ Resets
 core_rst_n alone resets the always-on core_clk logic, the result buffer, the pending tags
 and the analysis domain. The sequencer goes to WAIT_LOW with power_request low. Results
 held in the buffer are lost. The fail-capture block is reset by the same pin, so both
-sides restart at a region boundary, and the first result sent afterwards has header bit
-8 set. If a ring command was crossing when core_rst_n was asserted, it is not executed
-after the reset, and the next frame to the site returns bit 44 set. The bit is also set
-when the command had executed but the reset came before the ring side saw its
-acknowledge. A host should therefore repeat such a command only where a repeat is
-harmless.
+sides restart at a region boundary, and the first result sent afterwards has header bit 8
+set. A ring command that was crossing when core_rst_n was asserted, or that is taken while
+core_rst_n is asserted, is not executed, and the next frame to the site returns bit 44
+set. The bit is also set when the command had executed but the reset came before the ring
+side saw its acknowledge. A host should therefore repeat such a command only where a
+repeat is harmless. Within three core_clk cycles of the rise of core_rst_n a command that
+is taken may be executed or not, and bit 44 tells which.
 
-ring_rst_n alone resets the ring node. A frame in flight is cut, and ring_out_frame is
-low while the reset is asserted. After the reset the site takes no new command until the
-acknowledge of an earlier one has fallen. Registers on the core side keep their values,
-STATUS bit 8 among them. core_rst_n clears STATUS bit 8.
+ring_rst_n alone resets the ring node. A frame in flight is cut, and ring_out_frame is low
+while the reset is asserted. A frame cut after its bit 40 may still have its command
+executed. After the reset the site takes no new command until the acknowledge of an
+earlier one has fallen, and the next frame that it takes returns zero data. Registers on
+the core side keep their values, STATUS bit 8 among them. core_rst_n clears STATUS bit 8.
 
 In the first cycle after core_rst_n is released, a record offered with fail_valid may be
 held off by fail_ready low and is accepted later. The ring node leaves reset on the third
@@ -540,3 +546,7 @@ Concurrent requests
    * - POWER command
      - a power-down and a power loss
      - the loss wins, and a command that arrives in WAIT_LOW is ignored
+   * - POWER command
+     - a power-down or abort in REQUEST and the synchronized power_good in the same
+       cycle
+     - power_good wins, the sequencer goes to RESET and the command is ignored

@@ -152,7 +152,8 @@ Records are processed in order, each as if alone:
 3. A line that is not found is allocated the lowest free way of its set and the next
    line ID of its side, with a count of 1, and its union-find node is written. A set
    with no free way makes the region host, and a 257th line on one side makes it
-   irreparable. The row side is checked before the column side.
+   irreparable. The row side is checked before the column side, and on each side the
+   full set is checked before the line count.
 4. A line that is found has its count raised by one.
 5. A row whose count exceeds Cs, or a column whose count exceeds Rs, becomes
    must-repair, including at allocation.
@@ -178,8 +179,10 @@ count makes the region irreparable. The rest of the solve has five steps:
 2. Gather. The survivors are walked again. Each finds its root, and a root that is not
    yet grouped gets the next group number in its rank field and its grouped bit set.
    More groups than Ra + Ca make the region irreparable, because each group needs a line
-   of its own. A group of more than 24 faults makes the region host. The survivors are
-   then copied group by group, in list order within a group, into free fault-list words.
+   of its own. A group of more than 24 faults makes the region host. Group sizes are
+   judged after the walk, so a region with too many groups is irreparable whatever their
+   sizes. The survivors are then copied group by group, in list order within a group,
+   into free fault-list words.
 3. Search. Groups go to engines largest first, with ties going to the lower group number,
    and a freed engine takes the next group. An engine numbers the group's rows and
    columns in order of first appearance and classifies its faults. A fault is a parent
@@ -240,7 +243,8 @@ The solve time of a region is counted from the cycle in which its bank starts so
 the cycle in which result word 0 is written, and is reported in the result header. Word 0
 is written at the start of the node scan, so the scan and words 1 to 4 (about 150 cycles)
 follow it. The reference model counts the same cycles from the schedule below, step by
-step, for every region it solves.
+step, for every region it solves. The table gives each step's cycles approximately, and
+a step with nothing to do takes none.
 
 .. list-table::
    :header-rows: 1
@@ -304,7 +308,9 @@ its own clock domain, so that both its assertion and its release reach the regis
 an ordinary synchronous reset. Every register resets synchronously, because the ASAP7
 scan flops have no asynchronous reset. A raw reset would otherwise reach the data inputs
 of some registers before a clock edge and others after it. The raw reset also gates the
-ports, so that no port accepts a transfer while the logic behind it is in reset.
+ports, so that no port accepts a transfer while the logic behind it is in reset, as long
+as the reset is held low for the time given in the Rockwood integration notes, section
+Resets.
 
 The analysis domain has its own synchronous reset from the sequencer, combined with the
 core reset. The sequencer moves the domain through the states below. Commands are
@@ -327,7 +333,8 @@ written to the POWER register, and a state ignores any command that it does not 
      - 1
      - 1
      - clock gated, reset, clamped
-     - RESET when the synchronized power_good is high, WAIT_LOW on a power-down or abort
+     - RESET when the synchronized power_good is high, also when a command comes in the
+       same cycle, which is then ignored, and otherwise WAIT_LOW on a power-down or abort
        command
    * - RESET
      - 2
@@ -363,9 +370,10 @@ written to the POWER register, and a state ignores any command that it does not 
 After power_request falls, and after core_rst_n, the sequencer waits in WAIT_LOW for
 power_good to be seen low, so that a quick power-up never takes the power_good of the
 previous supply cycle. If power_good falls in RESET, RELEASE, RUN, DRAIN or DOWN, the
-clamps and the domain reset are applied at once, the clock gate closes, the error bit is
-set and the sequencer goes to WAIT_LOW. Every pending region is then reported as lost.
-An abort reports pending regions in the same way.
+clamps and the domain reset are applied within four core_clk cycles of power_good
+falling, the clock gate closes, the error bit is set and the sequencer goes to WAIT_LOW.
+Every pending region is then reported as lost. An abort reports pending regions in the
+same way.
 
 Pending regions and lost results
 --------------------------------
