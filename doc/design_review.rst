@@ -361,6 +361,56 @@ a fix in the flow or the RTL and names the run that covers it. The closure recor
        was already high when it was sent. The text does not say from which cycle after
        the release a command executes.
      - low
-     - Open: the interface's Resets section gives no such bound, and no test places a
-       request on that cycle.
-     - None.
+     - The interface's Resets section gives the window: within three core_clk cycles of
+       the rise of core_rst_n a command that is taken may be executed or not, and bit 44
+       tells which.
+     - None: no test places a request on that cycle.
+   * - F1
+     - power_request stayed high for three core_clk edges after core_rst_n fell in RUN,
+       and showed its register's power-up state until the synchronized reset reached it,
+       for as long as core_clk was stopped. The board could start a supply cycle that the
+       sequencer, held in WAIT_LOW, does not expect.
+     - high
+     - The raw core_rst_n gates power_request in always-on logic, with the scan_mode hold
+       kept (release 1.4). Of the other outputs, fail_ready, result_valid and
+       ring_out_frame were already gated by their raw reset, result_data and
+       ring_out_data carry data only under those, and scan_out is used in scan mode
+       alone.
+     - The bench's port monitor (power_request low at every core_clk edge while
+       core_rst_n is asserted outside scan mode, in every run), a check before the first
+       core_clk edge, and a core reset with core_clk stopped in ``test=resets``. On
+       release 1.3's RTL the runs ``test=resets`` and ``test=lost_status`` fail.
+   * - F2
+     - A core reset between acknowledge and the fall of request in a ring read cleared
+       the held read data and set the error bit, through the lost-command branch, while
+       the ring node could be loading them. A mixed word with error_hold clear returns
+       wrong data without bit 44.
+     - high
+     - The read data register is loaded only when a command executes, and a lost command
+       sets the error bit alone, whose either value is a true answer (release 1.4). The
+       rest of the handshake has no such case: the command is held by the ring node and
+       never reset, acknowledge crosses through a synchronizer, and the read data is
+       written in the cycle that raises acknowledge. The crossing waiver's reason says so.
+     - Unit bench ``ring_tb``: a core reset of four cycles, 0 to 3 cycles after
+       acknowledge rises in a read, leaves read_data unchanged while request is high, and
+       the next frame returns the data or bit 44. It fails on release 1.3's RTL.
+   * - F3
+     - The floorplan put an always-on cell into the band only if a pin was on a fail_*
+       port net, so the clamp of fail_ready stood in the west block, its path ran about
+       380 um to the west and back, and the reset gate stood 53 um from the pin. The
+       placed-design check did not look at the clamps.
+     - medium
+     - In release 1.4 a spare AND2 of the band's group 26 is the clamp and another the
+       reset gate, beside the pin, and ``make check-band`` (in the ECO's own checks)
+       fails when the clamp or the port gate of a north-edge output is outside the band
+       or more than 20 um from its pin. The base flow of release 1.2 is frozen, so its
+       floorplan step keeps selecting the band's cells by port net.
+     - ``make check-band`` on release 1.4 and, as its bad input, on release 1.2.
+   * - F4
+     - The reason of the sleep-mode waiver of fail_data into accepted_last and
+       accepted_tag said that the region tracker loads them only on an accepted record.
+       It loads them every cycle.
+     - low
+     - The reason says that they are used only with an accepted record, and that no
+       record is accepted in sleep because fail_ready is clamped low.
+     - Sign-off's crossings check reads the waiver.

@@ -100,7 +100,7 @@ Ports
      - 1
      - core_clk
      - west
-     - requests the board to switch VDD_SW on
+     - requests the board to switch VDD_SW on, low while core_rst_n is asserted
    * - scan_en
      - in
      - 1
@@ -257,7 +257,8 @@ The addressed site takes the command unless its previous command is still crossi
 core_clk. When the command is taken, the data field leaves with the read data of that
 site's previous access, bit 43 is set, and bit 44 shows whether the previous command was
 lost to a core reset (see Resets). The read data of a read command is therefore returned by
-the next frame to the same site, and a write returns zero there. When the command is not
+the next frame to the same site, and a write returns zero there. With bit 44 set the data
+field carries no read data and must be ignored. When the command is not
 taken, the frame leaves with its own data field and bit 44 unchanged and bit 43 clear,
 and the host repeats it.
 
@@ -271,7 +272,7 @@ and the host repeats it.
    * - 0x00
      - ID
      - read
-     - 0x524B0002
+     - 0x524B0003
    * - 0x01
      - SPARES
      - read, write
@@ -297,8 +298,9 @@ and the host repeats it.
      - read
      - 0
 
-The low byte of ID is the metal revision of the base. Release 1.2 reads 0x524B0001, and
-release 1.3, metal revision 2 of the same base, reads 0x524B0002.
+The low byte of ID is the metal revision of the base. Release 1.2 reads 0x524B0001,
+release 1.3 (metal revision 2 of the same base) 0x524B0002, and release 1.4 (metal
+revision 3) 0x524B0003.
 
 Other addresses read as zero and ignore writes. POWER and STATUS show live values, and
 their reset values assume power_good low. After core_rst_n the sequencer is in WAIT_LOW,
@@ -486,7 +488,8 @@ Resets
 ------
 
 core_rst_n alone resets the always-on core_clk logic, the result buffer, the pending tags
-and the analysis domain. The sequencer goes to WAIT_LOW with power_request low. Results
+and the analysis domain. power_request falls with the pin, and the sequencer goes to
+WAIT_LOW. Results
 held in the buffer are lost. The fail-capture block is reset by the same pin, so both
 sides restart at a region boundary, and the first result sent afterwards has header bit 8
 set. A ring command that was crossing when core_rst_n was asserted, or that is taken while

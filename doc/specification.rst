@@ -310,7 +310,9 @@ scan flops have no asynchronous reset. A raw reset would otherwise reach the dat
 of some registers before a clock edge and others after it. The raw reset also gates the
 ports, so that no port accepts a transfer while the logic behind it is in reset, as long
 as the reset is held low for the time given in the Rockwood integration notes, section
-Resets.
+Resets. The raw core_rst_n holds power_request low as well, outside scan mode, so that
+the board sees no supply request while the sequencer is in reset, even with core_clk
+stopped.
 
 The analysis domain has its own synchronous reset from the sequencer, combined with the
 core reset. The sequencer moves the domain through the states below. Commands are
@@ -423,8 +425,8 @@ From west to east, the core holds:
 Macros are placed flush with the south core edge, which leaves a logic channel to the
 north. Each pin edge keeps room for the hold buffers of the macro inputs (see Size). The
 always-on region is the west block plus a band 4.3 um high along the full north edge. The
-band holds the clamp of fail_ready next to its pin and carries the VDD straps from the
-east end to the west block. The region is a fence with its own rows, rails and straps.
+band holds the clamp of fail_ready and its reset gate within 20 um of the pin, and carries
+the VDD straps from the east end to the west block. The region is a fence with its own rows, rails and straps.
 The last 10.8 um of the core at the east end has no rows and carries VDD from the east
 bumps up to the band. All other rows belong to the analysis domain, and a gap of a few
 rows separates them from the always-on rows.
@@ -483,6 +485,23 @@ always-on chain 6, which then holds 906 flops. The frozen RTL, testbench and scr
 release 1.2 stay as they are, so that make rebuilds its database. The change is kept as a
 patch of the RTL and benches, applied to a copy in the build folder, and as a change file
 of connections for the metal-only ECO stage. Both are described in the integration notes.
+
+Release 1.4 is metal revision 3 of the same base. It carries the change of release 1.3,
+reads ID 0x524B0003, and adds three changes, again from spare cells connected in metal:
+
+* power_request is held low by the raw core_rst_n (Clocks, resets and power).
+* The read data register is loaded only when a ring command executes. A command lost to
+  a core reset sets the error bit alone, so the held data does not change while the ring
+  node may be loading it.
+* The clamp of fail_ready and its reset gate are spares of the band's group beside the
+  pin (Floorplan). The west block's clamp of release 1.2 still feeds the fail_ready bit
+  of STATUS.
+
+In releases 1.2 and 1.3 power_request follows the sequencer's register until the
+synchronized reset clears it, a core reset during a ring read clears the held data, and
+the clamp of fail_ready is in the west block with its reset gate 53 um from the pin. The
+patch and change file of release 1.4 hold the whole change against release 1.2, so the
+release is one ECO on the base database.
 
 Size
 ----

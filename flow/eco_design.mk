@@ -2,7 +2,7 @@
 # and bench changes are a patch (ECO_PATCH) that make applies to a copy in the ECO's build folder. The copy is
 # synthesised by flow/synth.tcl into the equivalence reference, and its design.json, with paths into the copy,
 # is the design that the ECO's sign-off configuration reads.
-ECO_PATCH ?= eco/rev2.patch
+ECO_PATCH ?= eco/$(ECO_REV).patch
 ECO_SRC = $(ECO_BUILD)/src
 ECO_COPIED := rtl tb macros design.json tests/unit
 
@@ -35,23 +35,23 @@ $(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.stamp
 eco-check-units: $(ECO_BUILD)/design.json
 	sh $(ECO_SRC)/tests/unit/run_aon.sh verilator
 
-ECO_CONFIG ?= signoff/rockwood_rev2.toml
+ECO_CONFIG ?= signoff/rockwood_$(ECO_REV).toml
 eco-check-bench: $(ECO_BUILD)/design.json
-	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-rev2-bench
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-$(ECO_REV)-bench
 
 # for CI: the patched design's design and bench checks alone
 eco-check-design: $(ECO_BUILD)/design.json
-	$(SIGNOFF) run $(ECO_CONFIG) --only design,bench --out build/signoff-rev2-design
+	$(SIGNOFF) run $(ECO_CONFIG) --only design,bench --out build/signoff-$(ECO_REV)-design
 
 # the project's own checks on the ECO's netlist and database (scan shift from the ECO's chain report, the
-# four-state and isolation simulations, BIST on the netlist, figures, hold classes, IR), with the base's
-# floorplan and bumps
-ECO_CHECKS ?= build/checks_rev2
+# four-state and isolation simulations, BIST on the netlist, figures, hold classes, IR, the band's clamp),
+# with the base's floorplan and bumps
+ECO_CHECKS ?= build/checks_$(ECO_REV)
 BASE_FOLDER = $(CURDIR)/$(dir $(ECO_BASE))
 eco-own-checks: $(ECO_BUILD)/final.odb
 	ln -sfn $(BASE_FOLDER)2_floorplan.odb $(ECO_BUILD)/2_floorplan.odb
 	ln -sfn $(BASE_FOLDER)reports/bumps.txt $(ECO_BUILD)/reports/bumps.txt
-	$(MAKE) -k -j 4 -O own-checks BUILD=$(ECO_BUILD) CHECKS=$(ECO_CHECKS)
+	$(MAKE) -k -j 4 -O own-checks check-band BUILD=$(ECO_BUILD) CHECKS=$(ECO_CHECKS)
 
 # everything of the ECO up to its sign-off, and the sign-off
 eco-build: eco-synth base-check eco-masks eco-check-units

@@ -6,8 +6,9 @@ CHECK_BREAK ?=
 # a change file of connection changes, and a build folder of its own
 ECO_BASE ?= $(BUILD)/final.odb
 ECO_BASE_GDS ?= $(dir $(ECO_BASE))final.gds
-ECO_BUILD ?= $(BUILD)_rev2
-CHANGE ?= eco/rev2.txt
+ECO_REV ?= rev3
+ECO_BUILD ?= $(BUILD)_$(ECO_REV)
+CHANGE ?= eco/$(ECO_REV).txt
 ECO_TRIAL ?= eco/trial.txt
 
 .PHONY: spare-list eco-metal base-check eco-trial eco-masks eco-handoff eco-check-views eco-picture
@@ -88,7 +89,7 @@ eco-check-views:
 	$(MAKE) check-views BUILD=$(ECO_BUILD) CHECKS=$(ECO_CHECKS)
 
 # the change's wiring around the west block: unchanged in grey, new in red, taken out in blue
-ECO_PICTURE ?= runs/rev2_change.png
+ECO_PICTURE ?= runs/$(ECO_REV)_change.png
 ECO_PICTURE_WINDOW ?= 5 10 45 45
 eco-picture: $(ECO_BUILD)/final.gds
 	$(PYTHON_EXE) -B flow/eco_picture.py $(ECO_BASE_GDS) $(ECO_BUILD)/final.gds $(ECO_PICTURE) --window $(ECO_PICTURE_WINDOW) --width 800

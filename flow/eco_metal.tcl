@@ -38,6 +38,7 @@ if {$unrouted} { error "the base is not routed: $unrouted nets of two pins or mo
 #   disconnect INST PIN
 #   connect INST PIN NET
 #   ungated INST PIN      the clock pin must reach its clock port through buffers and inverters alone
+#   clamp INST            an always-on AND2 that reads a switched net, with clamp_release on its other input
 # Every line is checked against the pins' connections as the earlier lines leave them, and the file is
 # refused as a whole if any line fails.
 proc read_change {path} {
@@ -65,8 +66,14 @@ proc read_change {path} {
             lappend edits [list net $inst_name]
             continue
         }
+        if {$command eq "clamp" && [llength $words] == 2} {
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} { lappend faults "$where: no instance $inst_name"; continue }
+            lappend edits [list clamp $inst]
+            continue
+        }
         if {!($command in {disconnect ungated} && [llength $words] == 3) && !($command eq "connect" && [llength $words] == 4)} {
-            lappend faults "$where: not a connection change (net NAME, disconnect INST PIN, connect INST PIN NET, ungated INST PIN)"
+            lappend faults "$where: not a connection change (net NAME, disconnect INST PIN, connect INST PIN NET, ungated INST PIN, clamp INST)"
             continue
         }
         set inst [$block findInst $inst_name]
@@ -164,6 +171,7 @@ foreach edit $edits {
 }
 set connections {}
 set clock_pins {}
+set clamps {}
 set nets {}
 set insts {}
 foreach edit $edits {
@@ -171,6 +179,10 @@ foreach edit $edits {
     if {$command eq "net"} continue
     if {$command eq "ungated"} {
         lappend clock_pins $iterm
+        continue
+    }
+    if {$command eq "clamp"} {
+        lappend clamps $iterm
         continue
     }
     if {![string match *dbNet* $net]} { set net [$block findNet $net] }
@@ -212,7 +224,7 @@ foreach net $nets {
     }
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal] || [lsearch -exact $insts [$iterm getInst]] < 0} continue
-        if {$supply ne $top && [supply_of [$iterm getInst]] eq $top} {
+        if {$supply ne $top && [supply_of [$iterm getInst]] eq $top && [lsearch -exact $clamps [$iterm getInst]] < 0} {
             lappend faults "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on $top reads $name, driven on $supply"
         }
     }
@@ -228,6 +240,33 @@ foreach net $created {
     set drivers [net_drivers $net]
     if {![llength $drivers] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
         lappend faults "new net [$net getName] needs a driver and a load"
+    }
+}
+# a declared clamp: an always-on AND2 with one input on a switched net and the other on clamp_release, through
+# buffers alone
+proc release_net {net} {
+    for {set step 0} {$step < 16 && $net ne "NULL"} {incr step} {
+        if {[$net getName] eq "clamp_release"} { return 1 }
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} { return 0 }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+foreach inst $clamps {
+    set inputs [lmap iterm [$inst getITerms] { if {![$iterm isInputSignal]} continue; $iterm getNet }]
+    set switched [lmap net $inputs {
+        if {$net eq "NULL" || ![llength [net_drivers $net]] || [driver_supply [lindex [net_drivers $net] 0]] eq $top} continue
+        set net
+    }]
+    set released [lmap net $inputs { if {$net eq "NULL" || ![release_net $net]} continue; set net }]
+    set name [$inst getName]
+    if {![string match AND2* [[$inst getMaster] getName]] || [supply_of $inst] ne $top} {
+        lappend faults "clamp $name is [[$inst getMaster] getName] on [supply_of $inst], not an AND2 on $top"
+    } elseif {[llength $switched] != 1 || [llength $released] != 1} {
+        lappend faults "clamp $name reads [llength $switched] switched nets and [llength $released] clamp_release nets, not one of each"
+    } else {
+        note "clamp $name: [[lindex $switched 0] getName] released by [[lindex $released 0] getName]"
     }
 }
 foreach iterm $clock_pins {

@@ -96,7 +96,7 @@ reason = "the ring node holds the command from raising request until acknowledge
 scheme = "qualified"
 from = ["u_registers.read_data", "u_registers.read_error"]
 to = ["u_ring.read_hold", "u_ring.error_hold"]
-reason = "the register side holds read data and the error bit from raising acknowledge until request falls, and the ring node takes them only after the synchronized acknowledge"
+reason = "the register side holds read data and the error bit from raising acknowledge until request falls, and the ring node takes them only after the synchronized acknowledge. This design breaks the hold when a core reset falls in the handshake: the lost command clears the read data while the ring node may be loading it"
 
 [[crossing]]
 scheme = "reset"
@@ -115,7 +115,7 @@ scheme = "other"
 from = ["fail_data"]
 to = ["u_region.accepted_last", "u_region.accepted_tag"]
 modes = ["sleep"]
-reason = "the region tracker loads these registers only on an accepted record, and fail_ready is clamped low while the analysis domain is off, so the unbudgeted fail link never reaches them in sleep"
+reason = "the region tracker loads these registers every cycle but uses them only with an accepted record, and no record is accepted in sleep because fail_ready is clamped low while the analysis domain is off"
 
 [[mutants.keep]]
 module = "fakeram7_64x256"

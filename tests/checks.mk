@@ -21,7 +21,7 @@ PREPARE = $(PYTHON) -B tests/scripts/prepare_gates.py $(CHECK_NETLIST) $(CHECKS)
 	$(if $(and $(CHECK_BREAK),$(2)),--break $(2)) > $(CHECKS)/$(1).log 2>&1 || { cat $(CHECKS)/$(1).log; exit 1; }
 
 .PHONY: own-checks check-scan check-xprop check-isolation check-bist-netlist check-figures check-hold check-ir check-netlist check-activity
-.PHONY: check-views check-mutant-proofs ir-maps
+.PHONY: check-views check-mutant-proofs ir-maps check-band
 
 own-checks: check-scan check-xprop check-isolation check-bist-netlist check-figures check-hold check-ir
 
@@ -126,3 +126,10 @@ check-views:
 # mutant survivors that cannot change a port, by Yosys proofs and a model cross-check
 check-mutant-proofs:
 	@BREAK=$(CHECK_BREAK) PYTHON=$(PYTHON) tests/scripts/mutant_proofs.sh
+
+# the clamp and port gate of every north-edge output in the band beside its pin, on a final database (BAND_DB)
+BAND_DB ?= $(BUILD)/final.odb
+check-band:
+	@mkdir -p $(CHECKS)/band
+	@BAND_DB=$(BAND_DB) $(OPENROAD) -exit -no_init flow/check_band.tcl > $(CHECKS)/band/check.log 2>&1; status=$$?; \
+		grep "^fail_\|^[a-z_]* \(port gate\|clamp\)\|^PASS\|^FAIL\|^  \|ERROR\|Error" $(CHECKS)/band/check.log; exit $$status

@@ -1,0 +1,146 @@
+# Bad input for the ECO stage's clamp check: release 1.4's change with fail_ready's reset gate declared a
+# clamp as well. The gate reads no switched net and no clamp_release, so the stage must refuse it.
+
+# new nets for the spares' outputs
+net u_registers/rev2_status_select
+net u_registers/rev2_clear_write
+net u_registers/rev2_lost_hold_n
+net u_registers/rev2_lost_next
+net u_registers/rev2_lost_n
+net u_registers/rev2_lost
+net u_registers/rev2_read_status
+net u_registers/rev2_bit1_n
+net u_registers/rev2_read_bit1
+
+# address 0x03: _143_ is ~address[2] & address[1], _110_ is address[0] with address[5:3] zero
+disconnect spare_g01_and2_0 A
+connect spare_g01_and2_0 A u_registers/_143_
+disconnect spare_g01_and2_0 B
+connect spare_g01_and2_0 B u_registers/_110_
+connect spare_g01_and2_0 Y u_registers/rev2_status_select
+
+# an executing ring write with data bit 8 (_190_ is the executing write)
+disconnect spare_g01_and2_1 A
+connect spare_g01_and2_1 A u_registers/_190_
+disconnect spare_g01_and2_1 B
+connect spare_g01_and2_1 B command_data\[8\]
+connect spare_g01_and2_1 Y u_registers/rev2_clear_write
+
+# the bit is not held: the clearing write, or the bit clear (rev2_lost_n is the register's QN)
+disconnect spare_g01_ao21_0 A1
+connect spare_g01_ao21_0 A1 u_registers/rev2_status_select
+disconnect spare_g01_ao21_0 A2
+connect spare_g01_ao21_0 A2 u_registers/rev2_clear_write
+disconnect spare_g01_ao21_0 B
+connect spare_g01_ao21_0 B u_registers/rev2_lost_n
+connect spare_g01_ao21_0 Y u_registers/rev2_lost_hold_n
+
+# next state with the synchronous reset: ~(~region_lost & not held | rst); _223_ is ~lost_write
+disconnect spare_g01_aoi21_0 A1
+connect spare_g01_aoi21_0 A1 u_registers/_223_
+disconnect spare_g01_aoi21_0 A2
+connect spare_g01_aoi21_0 A2 u_registers/rev2_lost_hold_n
+disconnect spare_g01_aoi21_0 B
+connect spare_g01_aoi21_0 B net12447
+connect spare_g01_aoi21_0 Y u_registers/rev2_lost_next
+
+# the register, on the always-on leaf of lost_count[0] and acknowledge, with no clock gate up to core_clk;
+# in chain 6 between sent_count[12] and sent_count[11]
+disconnect spare_g01_sdfh_0 CLK
+connect spare_g01_sdfh_0 CLK clknet_leaf_0_core_clk_regs
+ungated spare_g01_sdfh_0 CLK
+disconnect spare_g01_sdfh_0 D
+connect spare_g01_sdfh_0 D u_registers/rev2_lost_next
+disconnect spare_g01_sdfh_0 SE
+connect spare_g01_sdfh_0 SE net2770
+disconnect spare_g01_sdfh_0 SI
+connect spare_g01_sdfh_0 SI u_registers/_332_
+connect spare_g01_sdfh_0 QN u_registers/rev2_lost_n
+disconnect u_registers/sent_count\[11\]$_SDFFE_PP0P_ SI
+connect u_registers/sent_count\[11\]$_SDFFE_PP0P_ SI u_registers/rev2_lost_n
+
+# STATUS bit 8 into read_data[8]: _070_ is the bit's old value, _761_ gates it with the executing read
+disconnect spare_g01_inv_0 A
+connect spare_g01_inv_0 A u_registers/rev2_lost_n
+connect spare_g01_inv_0 Y u_registers/rev2_lost
+disconnect spare_g01_ao21_1 A1
+connect spare_g01_ao21_1 A1 u_registers/rev2_status_select
+disconnect spare_g01_ao21_1 A2
+connect spare_g01_ao21_1 A2 u_registers/rev2_lost
+disconnect spare_g01_ao21_1 B
+connect spare_g01_ao21_1 B u_registers/_070_
+connect spare_g01_ao21_1 Y u_registers/rev2_read_status
+disconnect u_registers/_761_ A
+connect u_registers/_761_ A u_registers/rev2_read_status
+
+# ID bit 1 set at address 0x00: _063_ is the bit's old value, _107_ is ~(address == 0x00)
+disconnect spare_g01_inv_1 A
+connect spare_g01_inv_1 A u_registers/_063_
+connect spare_g01_inv_1 Y u_registers/rev2_bit1_n
+disconnect spare_g01_nand2_0 A
+connect spare_g01_nand2_0 A u_registers/rev2_bit1_n
+disconnect spare_g01_nand2_0 B
+connect spare_g01_nand2_0 B u_registers/_107_
+connect spare_g01_nand2_0 Y u_registers/rev2_read_bit1
+disconnect u_registers/_754_ A
+connect u_registers/_754_ A u_registers/rev2_read_bit1
+
+# power_request: _194_ gives ~(A & ~scan_mode) with A = _092_, request_q's QN. A now takes
+# ~(request_q & core_rst_n) from group 1's INV and NAND2; net475 is core_rst_n behind its input buffer
+net u_power/rev3_request
+net u_power/rev3_request_gated_n
+disconnect spare_g01_inv_2 A
+connect spare_g01_inv_2 A u_power/_092_
+connect spare_g01_inv_2 Y u_power/rev3_request
+disconnect spare_g01_nand2_1 A
+connect spare_g01_nand2_1 A u_power/rev3_request
+disconnect spare_g01_nand2_1 B
+connect spare_g01_nand2_1 B net475
+connect spare_g01_nand2_1 Y u_power/rev3_request_gated_n
+disconnect u_power/_194_ A
+connect u_power/_194_ A u_power/rev3_request_gated_n
+
+# read_data's clock gate opens on an executed command alone: _061_ is request & ~acknowledge, _008_ is
+# ~(_061_ & request_seen_low)
+net u_registers/rev3_execute
+disconnect spare_g01_inv_3 A
+connect spare_g01_inv_3 A u_registers/_008_
+connect spare_g01_inv_3 Y u_registers/rev3_execute
+disconnect u_registers/_736_ ENA
+connect u_registers/_736_ ENA u_registers/rev3_execute
+
+# fail_ready's clamp and reset gate from group 26 in the band, 9 um from the pin. raw_fail_ready is repeated
+# by group 15's buffer on VDD_SW, clamp_release (net1492) by the band's groups 23 to 25. The west block's
+# clamp stays for the STATUS read, and the old reset gate _09_ loses its output.
+net rev3_fail_ready_raw
+net rev3_release_1
+net rev3_release_2
+net rev3_release_3
+net rev3_fail_ready
+disconnect spare_g15_buf_0 A
+connect spare_g15_buf_0 A raw_fail_ready
+connect spare_g15_buf_0 Y rev3_fail_ready_raw
+disconnect spare_g23_buf_0 A
+connect spare_g23_buf_0 A net1492
+connect spare_g23_buf_0 Y rev3_release_1
+disconnect spare_g24_buf_0 A
+connect spare_g24_buf_0 A rev3_release_1
+connect spare_g24_buf_0 Y rev3_release_2
+disconnect spare_g25_buf_0 A
+connect spare_g25_buf_0 A rev3_release_2
+connect spare_g25_buf_0 Y rev3_release_3
+disconnect spare_g26_and2_0 A
+connect spare_g26_and2_0 A rev3_fail_ready_raw
+disconnect spare_g26_and2_0 B
+connect spare_g26_and2_0 B rev3_release_3
+connect spare_g26_and2_0 Y rev3_fail_ready
+clamp spare_g26_and2_0
+disconnect u_region/_164_ B
+connect u_region/_164_ B rev3_fail_ready
+disconnect _09_ Y
+disconnect spare_g26_and2_1 A
+connect spare_g26_and2_1 A net1819
+disconnect spare_g26_and2_1 B
+connect spare_g26_and2_1 B rev3_fail_ready
+connect spare_g26_and2_1 Y net526
+clamp spare_g26_and2_1
