@@ -285,7 +285,9 @@ Timing at the boundary
 
 Every port is driven by a BUFx4_ASAP7_75t_R and loaded with 5 fF in the block's timing.
 Every block output leaves from the always-on region, through a clamp where its source is
-in the analysis domain, so outputs stay defined while VDD_SW is off.
+in the analysis domain, so outputs stay defined while VDD_SW is off. fail_ready,
+result_valid and power_request are held low by the raw core_rst_n, and ring_out_frame by
+the raw ring_rst_n, from the pin's fall (power_request from release 1.4 on).
 
 Test
 ----
@@ -294,10 +296,10 @@ scan_mode selects test mode: it opens every clock gate, bypasses the reset synch
 holds the clamps open and holds power_request high. scan_en shifts. Chain k runs from
 scan_in[k] to scan_out[k], and is shifted at 100 MHz on its clock. The ASAP7 scan flop
 has only an inverted output, so every flop inverts the data, and a chain with an odd
-number of flops returns the data inverted. Release 1.3 adds one flop to chain 6 (STATUS
-bit 8, between ``u_registers/sent_count[12]`` and ``sent_count[11]``), so that chain's
-length and polarity differ between the releases, and patterns built for one fail on the
-other.
+number of flops returns the data inverted. Releases 1.3 and 1.4 add one flop to chain 6
+(STATUS bit 8, between ``u_registers/sent_count[12]`` and ``sent_count[11]``), so that
+chain's length and polarity differ from release 1.2, and patterns built for one fail on
+the other.
 
 .. list-table::
    :header-rows: 1
@@ -306,8 +308,8 @@ other.
      - Domain
      - Clock
      - Flops, release 1.2
-     - Flops, release 1.3
-     - Output, release 1.3
+     - Flops, releases 1.3 and 1.4
+     - Output, releases 1.3 and 1.4
    * - 0 to 4
      - analysis (VDD_SW)
      - core_clk
@@ -407,9 +409,12 @@ Liberty has no decap cell, so the timer gives decap no leakage. The workload's p
 ``make eco-metal CHANGE=FILE`` applies a change file to a routed release database in a
 build folder of its own. The file holds ``net NAME`` (a new signal net, for a spare's
 output), ``disconnect INST PIN``, ``connect INST PIN NET`` and ``ungated INST PIN`` (the
-clock pin must reach its clock port through buffers and inverters alone) lines. The stage
-refuses any other change, a new net that exists already or lacks a driver or a load, and a
-clock pin behind a clock gate where ``ungated`` is given. It routes only the changed nets
+clock pin must reach its clock port through buffers and inverters alone) and ``clamp INST``
+(an always-on AND2 that reads a switched net) lines. The stage refuses any other change, a
+new net that exists already or lacks a driver or a load, a clock pin behind a clock gate
+where ``ungated`` is given, an always-on cell that reads a switched net without ``clamp``,
+and a declared clamp without exactly one switched input and one input driven from
+clamp_release through buffers. It routes only the changed nets
 with every other net held as fixed metal, within ``ECO_LAYERS`` (M2 to M4 by default, by
 the route guides and a blockage over the die on the layer above, which is taken off the
 routed database), leaves the fill alone, writes the revision's chain report and streams
@@ -428,9 +433,10 @@ check, and read SIGNOFF PASS with the base frozen.
 Revisions
 ---------
 
-Release 1.3 is metal revision 2 of the release 1.2 base. Its cells, fill, ports, pins and
-outline are those of release 1.2, and only the masks M1, V1, M2, V2, M3, V3 and M4
-differ. The revisions are told apart as follows.
+Releases 1.3 and 1.4 are metal revisions 2 and 3 of the release 1.2 base. Their cells,
+fill, ports, pins and outline are those of release 1.2, and only the lower metal masks
+differ. Release 1.4 holds the change of release 1.3 and replaces it. The releases are told
+apart as follows.
 
 .. list-table::
    :header-rows: 1
@@ -438,41 +444,75 @@ differ. The revisions are told apart as follows.
    * - Item
      - Release 1.2
      - Release 1.3
+     - Release 1.4
    * - ID
      - 0x524B0001
      - 0x524B0002
+     - 0x524B0003
    * - STATUS bit 8
      - reads 0, writes to STATUS ignored
      - lost region since cleared (Rockwood interface, section Register ring)
+     - as release 1.3
+   * - power_request with core_rst_n asserted
+     - high until the synchronized reset clears the sequencer (three core_clk edges)
+     - as release 1.2
+     - low from the pin's fall
+   * - a core reset during a ring read
+     - clears the held read data while the ring node may load it
+     - as release 1.2
+     - sets the error bit alone
+   * - clamp of fail_ready
+     - west block, reset gate 53 um from the pin
+     - as release 1.2
+     - band, clamp and reset gate within 20 um of the pin
    * - scan chain 6
      - 905 flops, output inverted
      - 906 flops, output true
+     - as release 1.3
    * - masks
      - all
      - M1, V1, M2, V2, M3, V3 and M4 new, the rest as release 1.2
+     - M1 to M5 and V1 to V4 new, the rest as release 1.2
    * - views
      - ``make handoff`` (``build/rockwood/views``)
-     - ``make eco-handoff`` (``build/rockwood_rev2/views``)
+     - ``make eco-handoff ECO_REV=rev2`` (``build/rockwood_rev2/views``)
+     - ``make eco-handoff`` (``build/rockwood_rev3/views``)
 
-The revision is made from the release 1.2 build. ``make eco-design`` applies
-``eco/rev2.patch`` (RTL and benches) to a copy in ``build/rockwood_rev2/src``, and
-``make eco-synth`` synthesises the copy with the base's script into the equivalence
-reference. ``make eco-metal`` applies ``eco/rev2.txt`` to a copy of the routed database:
-ten spares of the west block's group 1 (two AND2, two AO21, an AOI21, two INV, a NAND2, a
-NOR2 and a scan flip-flop) and ten new nets build the register, its next-state and reset
-gate and the changed read data. The register is clocked from ``clknet_leaf_0_core_clk_regs``,
-the always-on leaf of ``lost_count[0]``, which reaches core_clk through buffers alone.
-``signoff/rockwood_rev2.toml`` signs the revision off with the base frozen, and ``make
-eco-own-checks`` runs the project's own checks on its netlist with its chain report.
-``make signoff`` builds the revision beside the base's own checks and sign-off, and then
-signs it off. On the release 1.2 build the revision read SIGNOFF PASS with the same worst
-paths as release 1.2; its release run from one clean checkout is still to be made, so
-release 1.2 stays the signed-off release until then.
+A revision is made from the release 1.2 build. ``make eco-design`` applies the revision's
+patch (``eco/rev3.patch``, RTL and benches, the whole change against release 1.2) to a
+copy in ``build/rockwood_rev3/src``, and ``make eco-synth`` synthesises the copy with the
+base's script into the equivalence reference. ``make eco-metal`` applies the change file
+``eco/rev3.txt`` to a copy of the routed database. ``ECO_REV=rev2`` selects release 1.3's
+patch, change file and configuration instead, which ``make signoff`` no longer builds.
+
+Release 1.4 uses these spares, with the nine nets of release 1.3 that it keeps and eight
+new ones:
+
+* Group 1 (west block): the nine cells of release 1.3 for STATUS bit 8 and ID bit 1, an INV
+  and a NAND2 that put ~(request_q & core_rst_n) on the input of power_request's gate, and
+  an INV that gives read_data's clock gate (``u_registers/_736_``) the execute condition
+  as its enable. Release 1.3's NOR2 for ID bit 0 is not used, so bit 0 reads 1.
+* Group 26 (band, beside the fail_ready pin): two AND2, the clamp (raw_fail_ready and
+  clamp_release) and the reset gate (core_rst_n), which drives the port's output buffer.
+  The clamp also feeds the region tracker's accepted flag.
+* Group 15 (analysis domain): a buffer that repeats raw_fail_ready toward the band.
+  Groups 23, 24 and 25 (band): three buffers that carry clamp_release from the west block.
+
+The west block's clamp of release 1.2 still feeds the fail_ready bit of STATUS, and the
+old reset gate ``_09_`` drives nothing. ``signoff/rockwood_rev3.toml`` signs the revision
+off with the base frozen, and ``make eco-own-checks`` runs the project's own checks on its
+netlist with its chain report, ``make check-band`` among them. ``make signoff`` builds the
+base, its own checks and sign-off, then the revision and its own checks and sign-off.
+Release 1.4 does not yet pass sign-off (the release 1.4 record), so release 1.3 is the
+signed-off release.
 
 Open misses
 -----------
 
-None at sign-off. Release 1.2 reads SIGNOFF PASS in every mode (func, sleep, shift) and
+Release 1.4 misses sign-off on a slew of 323.4 ps against 320 ps at the west clamp's
+input, a crossing from core_rst_n into POWER bit 4 with no entry, and fail_ready not held
+in the sleep constraints (the release 1.4 record). Releases 1.2 and 1.3 have no open miss
+at sign-off. Release 1.2 reads SIGNOFF PASS in every mode (func, sleep, shift) and
 corner (SS, TT, FF). Its smallest margins are setup +0.3 ps at SS (``u_uf1``'s op_union
 register to the enable of a ``u_solve`` clock gate), hold +1.6 ps at FF (a ``u_uf1``
 register to a register file's write address, in func and shift) and the worst data slew

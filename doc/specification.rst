@@ -426,10 +426,10 @@ Macros are placed flush with the south core edge, which leaves a logic channel t
 north. Each pin edge keeps room for the hold buffers of the macro inputs (see Size). The
 always-on region is the west block plus a band 4.3 um high along the full north edge. The
 band holds the clamp of fail_ready and its reset gate within 20 um of the pin, and carries
-the VDD straps from the east end to the west block. The region is a fence with its own rows, rails and straps.
-The last 10.8 um of the core at the east end has no rows and carries VDD from the east
-bumps up to the band. All other rows belong to the analysis domain, and a gap of a few
-rows separates them from the always-on rows.
+the VDD straps from the east end to the west block. The region is a fence with its own
+rows, rails and straps. The last 10.8 um of the core at the east end has no rows and
+carries VDD from the east bumps up to the band. All other rows belong to the analysis
+domain, and a gap of a few rows separates them from the always-on rows.
 
 The power grid uses rails on M1 and M2 in each domain, straps on M5, M6 and M7, and a mesh
 on M8 and M9. Signals are routed on M2 to M7. Bumps lie on a 50 um grid. VDD has bumps

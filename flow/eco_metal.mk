@@ -90,6 +90,6 @@ eco-check-views:
 
 # the change's wiring around the west block: unchanged in grey, new in red, taken out in blue
 ECO_PICTURE ?= runs/$(ECO_REV)_change.png
-ECO_PICTURE_WINDOW ?= 5 10 45 45
+ECO_PICTURE_WINDOW ?= 0 15 235 87
 eco-picture: $(ECO_BUILD)/final.gds
 	$(PYTHON_EXE) -B flow/eco_picture.py $(ECO_BASE_GDS) $(ECO_BUILD)/final.gds $(ECO_PICTURE) --window $(ECO_PICTURE_WINDOW) --width 800

@@ -238,3 +238,23 @@ beside this file give the cause and the fix.
      - 0
      - 36,666 (die)
      - ``release_1_3.rst``
+   * - release 1.3, one ``make signoff`` from a clean checkout
+     - 97e5418
+     - sign-off: SIGNOFF PASS, base (28 passed) and revision (29 passed)
+     - +0.0003
+     - 0
+     - +0.002 (FF)
+     - none
+     - 0
+     - 36,666 (die), 11,362 (cells)
+     - ``release_1_3.rst``
+   * - metal revision 3 on the release 1.3 run's build
+     - c509f9e
+     - sign-off of the revision: SIGNOFF FAIL (26 passed; crossings, electrical, constrained)
+     - +0.0003
+     - 0
+     - +0.002 (FF)
+     - none
+     - 0
+     - 36,666 (die), 11,362 (cells)
+     - ``release_1_4.rst``

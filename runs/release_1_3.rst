@@ -54,6 +54,37 @@ and inverters alone (E2; refused: the register on a leaf of read_data's clock ga
 1.2 database the register's clock reads "spare_g01_sdfh_0/CLK reaches core_clk through
 28 buffers and inverters and no clock gate".
 
+Release run
+-----------
+
+One ``make signoff`` from a clean clone of commit 97e5418, ``build/`` a new empty link
+under ``/var/cache``, started 13:17 and ended after 5 h 21 min, with nothing else beside
+the detailed route. It read **SIGNOFF PASS** for the base (28 passed) and for the
+revision (29 passed), and every own script passed on both netlists. Its ``--record``
+rows of ``runs/signoff.csv`` equal the committed ones for both levels.
+
+- Detailed route: "Number of violations = 26575", then 4,466 and 3,470, down to 0, the
+  release 1.2 record's counts; started 14:07, done before 16:50.
+- The base's targeted ECO: "ECO route: 12 nets and 19 held neighbours in 4 rounds, 22
+  min 39 s of routing at 12 threads" (16 min 10 s in the release 1.2 record, without
+  other jobs beside it).
+- The revision: "ECO route: 30 nets and 3 held neighbours in 2 rounds, 4 min 37 s of
+  routing at 12 threads" (beside the base's sign-off and own checks), base check PASS for
+  database and GDS, masks "M1, M2, M3, M4, V1, V2, V3", patched unit benches pass.
+- Own scripts on both netlists: scan shift (chain 6: 906 flops on the revision), four-state,
+  isolation, BIST on the netlist (planted stuck bit: BIST_FAIL 0x004), figures, hold
+  classes and IR ("VDD and VDD_SW within 2.4% at the workload") pass.
+- Setup +0.306 ps at SS and hold +1.569 ps at FF on both levels, as in development.
+
+On the same build from that checkout, ``signoff run signoff/rockwood_rev2.toml --release
+-j 10`` and ``make eco-handoff`` with ``make eco-check-views`` were started at the end of
+the session. Neither had finished when this record was written (the --release run had
+passed lock, design, structure and corners, and the views had reached the fast early
+model), so neither result stands here.
+
+Release 1.4 replaces this revision (the release 1.4 record); release 1.3 has the faults
+F1 to F3 of the design review.
+
 Development on the release 1.2 database
 ---------------------------------------
 

@@ -113,6 +113,25 @@ def enable_pin(netlist, inst):
     sys.exit(f"FAIL clamp {inst}: no enable pin found")
 
 
+def is_clamp(netlist, inst):
+    # the RTL's clamps, and a spare AND2 or OR2 that a metal change made a clamp: one input from clamp_release
+    if "u_clamp_" in inst:
+        return True
+    if not inst.startswith("spare_g") or not re.match(r"(AND2|OR2)", netlist.cell_type(inst)):
+        return False
+    for pin, net in netlist.pins(inst).items():
+        if pin == "Y":
+            continue
+        for _ in range(16):
+            if net == "clamp_release":
+                return True
+            driver = netlist.driver(net)
+            if driver is None or not BUFFERS.match(netlist.cell_type(driver[0])):
+                break
+            net = netlist.pins(driver[0])["A"]
+    return False
+
+
 def write_random_start(netlist, folder, seed):
     generator = random.Random(seed)
     flops = sorted(name for name in netlist.instances if netlist.is_flop(name))
@@ -165,14 +184,14 @@ def crossings(netlist):
             if current in netlist.ports:
                 reached.append(("port", current))
             for load, load_pin in netlist.loads.get(current, []):
-                if domain(load) == "flow":
+                if domain(load) == "flow" and not is_clamp(netlist, load):
                     todo += [value for key, value in netlist.pins(load).items() if key.split("[")[0] in ("Y", "QN", "Q")]
-                elif domain(load) == "always_on":
+                elif domain(load) != "switched":
                     reached.append((load, load_pin))
         if reached:
             boundary.append(net)
             for load, load_pin in reached:
-                if "u_clamp_" not in load:
+                if not is_clamp(netlist, load):
                     unclamped.append((net, load, load_pin))
     return boundary, unclamped
 
@@ -190,7 +209,8 @@ def write_switched(netlist, folder):
 
 
 def write_clamps(netlist, folder):
-    clamps = sorted(name for name in netlist.instances if "u_clamp_" in name and name.endswith("/u_cell"))
+    clamps = sorted(name for name in netlist.instances
+                    if ("u_clamp_" in name and name.endswith("/u_cell")) or (name.startswith("spare_g") and is_clamp(netlist, name)))
     checks = []
     for name in clamps:
         pin, net = enable_pin(netlist, name)

@@ -23,25 +23,34 @@ registers in [doc/interface.rst](doc/interface.rst), the integration notes in
 
 ## Status
 
-Release 1.3, metal revision 2 of the release 1.2 base, is built and signed off in
-development but not yet released. ID reads 0x524B0002 and STATUS bit 8 is the lost region
-since cleared (see [doc/interface.rst](doc/interface.rst)); ten spares of the west block
-and ten new nets make the change in metal, on the masks M1, V1, M2, V2, M3, V3 and M4
-alone, and scan chain 6 grows to 906 flops with a true output. The RTL and bench change
-is `eco/rev2.patch` and the connections are `eco/rev2.txt`, both applied by make. On the
-release 1.2 build (development runs, not the release run), `make eco-signoff` at commit
-0198ef6 read **SIGNOFF PASS** for the revision with 30 checks passed and every own script
-passing on its netlist, with the same worst paths as release 1.2 to 0.01 ps; `make
-signoff` at b189a8c read SIGNOFF PASS for the base (28 passed) and the revision (29
-passed), and `signoff run signoff/rockwood_rev2.toml --release` at 07e1cc0 read SIGNOFF
-PASS (30 passed). The table below keeps release 1.2's figures; signoff/pending is empty,
-since no sign-off check of either level fails
-([runs/release_1_3.rst](runs/release_1_3.rst)). The change's wiring in the west block,
-new in red and taken out in blue (`make eco-picture`, on that build):
-[runs/rev2_change.png](runs/rev2_change.png). The release itself is one `make signoff`
-from a clean checkout at one commit, which rebuilds and signs off the base and then the
-revision; it takes about five hours here and has not been run to its end yet. Until it
-has, release 1.2 is the signed-off release.
+Release 1.4, metal revision 3 of the release 1.2 base, is built but **not signed off**. ID reads
+0x524B0003. It holds power_request low from the fall of core_rst_n, keeps the held read
+data when a core reset cuts a ring read, and takes the clamp and reset gate of fail_ready
+from the band's spare group beside the pin, 13 um from it (see the design review, F1 to
+F4); it keeps release 1.3's STATUS bit 8. The change is `eco/rev3.patch` (RTL and benches,
+the whole change against release 1.2) and `eco/rev3.txt` (connections), applied by make
+to copies of the release 1.2 design and routed database: 18 spares and 17 new nets, on the
+masks M1 to M5 and V1 to V4. Its benches pass on the patched RTL and fail on release
+1.3's. On the release run's build, `signoff run signoff/rockwood_rev3.toml -j 8 --record`
+(commit c509f9e) read SIGNOFF FAIL with 26 passed: a slew of 323.4 ps against 320 ps at
+the west clamp's input, a crossing from core_rst_n into POWER bit 4 with no entry, and
+fail_ready not held in the sleep mode's constraints. Each stands in signoff/pending with
+its cause and planned fix; none of the fixes has been run. Every own script passes on its
+netlist, the clamp check among them (clamp 12.9 um and port gate 11.8 um from the pin),
+after the isolation check learnt to take a spare clamp for one. The record is [runs/release_1_4.rst](runs/release_1_4.rst),
+the change's wiring (`make eco-picture`) [runs/rev3_change.png](runs/rev3_change.png).
+
+Release 1.3, metal revision 2, is signed off in its release run: one `make signoff` from a
+clean checkout of commit 97e5418 (`build/` a new empty link) read **SIGNOFF PASS** for the
+base (28 passed) and the revision (29 passed), every own script passing on both netlists,
+with `runs/signoff.csv` unchanged by its rows. Its release bars (`--release`), hand-off
+views and view check on that build were started and had not finished when this was
+written. It is therefore the signed-off
+release until release 1.4 passes. Its patch, change file and
+configuration (`eco/rev2.patch`, `eco/rev2.txt`, `signoff/rockwood_rev2.toml`) stay in the
+tree and run at commit 97e5418, or with `ECO_REV=rev2`; `make signoff` and CI no longer
+build them. Release 1.3 has the three faults that release 1.4 mends
+([runs/release_1_3.rst](runs/release_1_3.rst)).
 
 Release 1.2 is signed off: one `make signoff` from a clean checkout (commit eba510f,
 `build/` a new empty link under `/var/cache`, continued by its content stamps to commit
@@ -72,6 +81,9 @@ signoff/rockwood.toml` read SIGNOFF PASS (27 checks passed) on the seventh closu
 and again from one clean-checkout `make signoff` at that commit (28 passed, lock included,
 199 min 8 s, the same figures to the last digit). Its record is
 [runs/closure.rst](runs/closure.rst); every run is listed in [runs/](runs/README.rst).
+
+The table gives release 1.2's sign-off, which release 1.3's release run repeated to the
+last digit; release 1.4's figures are in its record.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -111,9 +123,12 @@ signed off; its figures stay in the closure record.
 
 Open:
 
-- Release 1.3 has no release run yet: one `make signoff` from a clean checkout at one
-  commit, then `signoff run signoff/rockwood_rev2.toml --release`, `make eco-handoff`
-  and `make eco-check-views` on the same build.
+- Release 1.4 is not signed off: slew 323.4 ps at `u_clamp_fail_ready/u_cell/A`, the
+  crossing from core_rst_n into POWER bit 4, and fail_ready in the sleep constraints
+  (signoff/pending). Its release run, hand-off views and view check have not been run.
+- The base flow of release 1.2 is frozen, so its floorplan step still selects the band's
+  cells by port net; `make check-band` fails on the base (clamp 224.3 um, port gate 53.2 um
+  from the pin). A new base needs the floorplan to select clamps and port gates.
 - The route time: 2 h 19 min 30 s at 12 threads for release 1.2 (2 h 01 min for release
   1.1), the first two passes over the whole block about an hour of it.
 - The smallest margins of release 1.2 at sign-off: setup +0.3 ps at SS (u_uf1's
@@ -144,7 +159,7 @@ cell and macro views. Nothing of it is copied into this repository.
 
 | command | does |
 |---|---|
-| `.ci/run` | what continuous integration runs: model, cases, unit benches, the bench through `signoff`, the revision's patched design and bench (`make eco-check-design`), the flow through placement, `signoff --early` and the placed-design check |
+| `.ci/run` | what continuous integration runs: model, cases, unit benches, the bench through `signoff`, the revision's patched design, bench and unit benches (`make eco-check-design`, `make eco-check-units`), the flow through placement, `signoff --early` and the placed-design check |
 | `make check-bench` | `signoff run signoff/rockwood.toml --only lock,design,bench,coverage,mutants` |
 | `make place` | synthesis, scan swap, floorplan, power grid and placement into `build/rockwood` |
 | `make route eco finish gds` | clock tree, routing, the ECO on the routed database (ECO=1 by default: the targeted one, its nets routed against the rest held fixed; ECO=vt the metal-free one), the final database and GDS |
@@ -155,13 +170,13 @@ cell and macro views. Nothing of it is copied into this repository.
 | `make signoff` | (ECO=1 by default, the targeted ECO with its route; ECO=vt the metal-free ECO, ECO=0 none) rebuilds the base to GDS, runs every own script (all of them, even after one fails) and then `signoff run signoff/rockwood.toml -j 10 --record`; beside them it builds the revision, and then runs `make eco-signoff`. Both sign-off runs write their rows of `runs/signoff.csv`; it fails if any step fails |
 | `make spare-list` | one line a spare cell of the final database (name, master, supply, place, group, free or used) |
 | `make eco-trial` | writes a trial change file (`eco/trial.txt`) from the release database's timing and spare list |
-| `make eco-design`, `make eco-synth` | the revision's patched design: `eco/rev2.patch` applied to a copy of the RTL and benches in `build/rockwood_rev2/src`, and its synthesis by the base's script (the equivalence reference) |
-| `make eco-metal` | the metal-only ECO: applies the change file (`CHANGE`, default `eco/rev2.txt`) to a copy of the routed release database in `build/rockwood_rev2`, routes only the changed nets against the rest held fixed on M2 to M4 (`ECO_LAYERS`), writes the revision's chain report, finishes, streams the GDS and runs the base check (`make CHECK_BREAK=1 base-check` moves one cell in the check's copy, on which it must fail); the release 1.2 trial: `make eco-metal CHANGE=eco/trial.txt ECO_BUILD=build/rockwood_eco ECO_LAYERS=` and `signoff/rockwood_eco.toml` |
+| `make eco-design`, `make eco-synth` | the revision's patched design: `eco/rev3.patch` applied to a copy of the RTL and benches in `build/rockwood_rev3/src`, and its synthesis by the base's script (the equivalence reference); `ECO_REV=rev2` selects release 1.3's files throughout |
+| `make eco-metal` | the metal-only ECO: applies the change file (`CHANGE`, default `eco/rev3.txt`) to a copy of the routed release database in `build/rockwood_rev3`, routes only the changed nets against the rest held fixed on M2 to M4 (`ECO_LAYERS`), writes the revision's chain report, finishes, streams the GDS and runs the base check (`make CHECK_BREAK=1 base-check` moves one cell in the check's copy, on which it must fail); the release 1.2 trial: `make eco-metal CHANGE=eco/trial.txt ECO_BUILD=build/rockwood_eco ECO_LAYERS=` and `signoff/rockwood_eco.toml` |
 | `make eco-masks` | lists the GDS layers on which the change differs from the base (`CHECK_BREAK=1` compares the base with itself and must fail) |
-| `make eco-check-units`, `make eco-own-checks` | the patched unit benches; the own scripts on the ECO's netlist with its chain report |
-| `make eco-signoff` | all of the ECO and then `signoff run signoff/rockwood_rev2.toml -j 10 --record`, the revision signed off with the base frozen |
-| `make eco-picture` | a picture of the change's wiring around the west block, new wiring in red and wiring taken out in blue |
-| `make eco-handoff`, `make eco-check-views` | the revision's hand-off views in `build/rockwood_rev2/views`, read back and compared with its database |
+| `make eco-check-units`, `make eco-own-checks` | the patched unit benches; the own scripts on the ECO's netlist with its chain report, and `make check-band` (clamp and reset gate of each north-edge output in the band within 20 um of the pin) |
+| `make eco-signoff` | all of the ECO and then `signoff run signoff/rockwood_rev3.toml -j 10 --record`, the revision signed off with the base frozen |
+| `make eco-picture` | a picture of the change's wiring in a window (`ECO_PICTURE_WINDOW`), new wiring in red and wiring taken out in blue |
+| `make eco-handoff`, `make eco-check-views` | the revision's hand-off views in `build/rockwood_rev3/views`, read back and compared with its database |
 | `make check-mutant-proofs` | the equivalence proofs of the three mutant survivors (Yosys) and the engine cross-check (Python) |
 | `python3 model/gen_cases.py` | regenerates the bench cases in `tests/cases` from the reference model |
 
