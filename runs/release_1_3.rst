@@ -78,9 +78,9 @@ rows of ``runs/signoff.csv`` equal the committed ones for both levels.
 
 On the same build from that checkout, ``signoff run signoff/rockwood_rev2.toml --release
 -j 10`` and ``make eco-handoff`` with ``make eco-check-views`` were started at the end of
-the session. Neither had finished when this record was written (the --release run had
-passed lock, design, structure and corners, and the views had reached the fast early
-model), so neither result stands here.
+the session. The release bars read "SIGNOFF PASS rockwood_rev2: 30 passed; not
+applicable: antenna, rebuilt, levels, faults". The views had reached the fast early
+model when this record was written, so the views and their check have no result here.
 
 Release 1.4 replaces this revision (the release 1.4 record); release 1.3 has the faults
 F1 to F3 of the design review.

@@ -43,9 +43,9 @@ the change's wiring (`make eco-picture`) [runs/rev3_change.png](runs/rev3_change
 Release 1.3, metal revision 2, is signed off in its release run: one `make signoff` from a
 clean checkout of commit 97e5418 (`build/` a new empty link) read **SIGNOFF PASS** for the
 base (28 passed) and the revision (29 passed), every own script passing on both netlists,
-with `runs/signoff.csv` unchanged by its rows. Its release bars (`--release`), hand-off
-views and view check on that build were started and had not finished when this was
-written. It is therefore the signed-off
+with `runs/signoff.csv` unchanged by its rows. On that build, from that checkout,
+`signoff run signoff/rockwood_rev2.toml --release` read **SIGNOFF PASS** (30 passed, lock
+and record among them); its hand-off views and view check had not finished at landing. It is therefore the signed-off
 release until release 1.4 passes. Its patch, change file and
 configuration (`eco/rev2.patch`, `eco/rev2.txt`, `signoff/rockwood_rev2.toml`) stay in the
 tree and run at commit 97e5418, or with `ECO_REV=rev2`; `make signoff` and CI no longer
