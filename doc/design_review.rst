@@ -414,3 +414,13 @@ a fix in the flow or the RTL and names the run that covers it. The closure recor
      - The reason says that they are used only with an accepted record, and that no
        record is accepted in sleep because fail_ready is clamped low.
      - Sign-off's crossings check reads the waiver.
+   * - F5
+     - With F1's gate, POWER bit 4 read the power_request port, so the raw core_rst_n
+       reached read_data[4] without a synchronizer: a read executed as the pin fell could
+       catch the bit changing.
+     - low
+     - POWER bit 4 reads the sequencer's request without the gate (release 1.4), so the
+       raw pin reaches no register. It differs from the port only in core reset and scan
+       mode.
+     - Sign-off's crossings check, which found the path on the first layout of release
+       1.4.

@@ -485,21 +485,26 @@ base's script into the equivalence reference. ``make eco-metal`` applies the cha
 ``eco/rev3.txt`` to a copy of the routed database. ``ECO_REV=rev2`` selects release 1.3's
 patch, change file and configuration instead, which ``make signoff`` no longer builds.
 
-Release 1.4 uses these spares, with the nine nets of release 1.3 that it keeps and eight
+Release 1.4 uses these spares, with the nine nets of release 1.3 that it keeps and nine
 new ones:
 
 * Group 1 (west block): the nine cells of release 1.3 for STATUS bit 8 and ID bit 1, an INV
   and a NAND2 that put ~(request_q & core_rst_n) on the input of power_request's gate, and
   an INV that gives read_data's clock gate (``u_registers/_736_``) the execute condition
-  as its enable. Release 1.3's NOR2 for ID bit 0 is not used, so bit 0 reads 1.
+  as its enable. The first INV's output, request_q, also feeds POWER bit 4 in place of the
+  port. Release 1.3's NOR2 for ID bit 0 is not used, so bit 0 reads 1.
 * Group 26 (band, beside the fail_ready pin): two AND2, the clamp (raw_fail_ready and
   clamp_release) and the reset gate (core_rst_n), which drives the port's output buffer.
   The clamp also feeds the region tracker's accepted flag.
-* Group 15 (analysis domain): a buffer that repeats raw_fail_ready toward the band.
+* Group 15 (analysis domain): a buffer that repeats raw_fail_ready toward the band, and
+  group 13's toward the west block's clamp.
   Groups 23, 24 and 25 (band): three buffers that carry clamp_release from the west block.
 
 The west block's clamp of release 1.2 still feeds the fail_ready bit of STATUS, and the
-old reset gate ``_09_`` drives nothing. ``signoff/rockwood_rev3.toml`` signs the revision
+old reset gate ``_09_`` drives nothing. The sleep constraints hold the clamps by name, so
+the revision adds ``constraints/sleep_rev3.sdc``, which holds the band clamp's enable at
+0 as well; its sign-off reads it after the base's sleep SDC, and ``make eco-handoff``
+writes it into the revision's sleep view. ``signoff/rockwood_rev3.toml`` signs the revision
 off with the base frozen, and ``make eco-own-checks`` runs the project's own checks on its
 netlist with its chain report, ``make check-band`` among them. ``make signoff`` builds the
 base, its own checks and sign-off, then the revision and its own checks and sign-off.

@@ -336,7 +336,8 @@ written to the result buffer.
      - sequencer state code
    * - 4
      - read
-     - power_request
+     - the sequencer's supply request, which power_request shows outside core reset and
+       scan mode
    * - 5
      - read
      - synchronized power_good

@@ -312,7 +312,8 @@ ports, so that no port accepts a transfer while the logic behind it is in reset,
 as the reset is held low for the time given in the Rockwood integration notes, section
 Resets. The raw core_rst_n holds power_request low as well, outside scan mode, so that
 the board sees no supply request while the sequencer is in reset, even with core_clk
-stopped.
+stopped. The POWER register reads the sequencer's request without that gate, so that the
+raw pin reaches no register.
 
 The analysis domain has its own synchronous reset from the sequencer, combined with the
 core reset. The sequencer moves the domain through the states below. Commands are
@@ -489,7 +490,8 @@ of connections for the metal-only ECO stage. Both are described in the integrati
 Release 1.4 is metal revision 3 of the same base. It carries the change of release 1.3,
 reads ID 0x524B0003, and adds three changes, again from spare cells connected in metal:
 
-* power_request is held low by the raw core_rst_n (Clocks, resets and power).
+* power_request is held low by the raw core_rst_n, and POWER bit 4 reads the
+  sequencer's request without that gate (Clocks, resets and power).
 * The read data register is loaded only when a ring command executes. A command lost to
   a core reset sets the error bit alone, so the held data does not change while the ring
   node may be loading it.

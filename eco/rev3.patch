@@ -20,12 +20,23 @@
    input  logic       scan_mode,
    input  logic       power_good,
    input  logic       command_valid,
-@@ -147,7 +148,7 @@
+@@ -9,6 +10,7 @@
+   input  logic       drained,
+   output logic [3:0] state_code,
+   output logic       power_request,
++  output logic       request_state,
+   output logic       gate_enable,
+   output logic       domain_reset,
+   output logic       clamp_release,
+@@ -147,7 +149,10 @@
    end
  
    // scan overrides, so that shifting these flops moves no clamp and no supply request
 -  assign power_request = request_q | scan_mode;
 +  assign power_request = (request_q & raw_rst_n) | scan_mode;
++  // the POWER register reads the request without the raw reset pin, which would reach its read data
++  // asynchronously
++  assign request_state = request_q;
    assign clamp_release = clamp_release_q | scan_mode;
    assign domain_reset = reset_q & ~scan_mode;
  
@@ -87,7 +98,15 @@
  endmodule
 --- a/rtl/rockwood.sv
 +++ b/rtl/rockwood.sv
-@@ -118,6 +118,7 @@
+@@ -28,6 +28,7 @@
+   logic        power_good_synced;
+ 
+   logic [3:0]  power_state;
++  logic        power_request_state;
+   logic        gate_enable;
+   logic        domain_reset;
+   logic        clamp_release;
+@@ -118,6 +119,7 @@
    power_sequencer u_power (
      .clk           (core_clk),
      .rst           (core_rst),
@@ -95,6 +114,23 @@
      .scan_mode     (scan_mode),
      .power_good    (power_good_synced),
      .command_valid (power_command_valid),
+@@ -126,6 +128,7 @@
+     .drained       (quiet),
+     .state_code    (power_state),
+     .power_request (power_request),
++    .request_state (power_request_state),
+     .gate_enable   (gate_enable),
+     .domain_reset  (domain_reset),
+     .clamp_release (clamp_release),
+@@ -308,7 +311,7 @@
+     .power_command       (power_command),
+     .power_error_clear   (power_error_clear),
+     .power_state         (power_state),
+-    .power_request       (power_request),
++    .power_request       (power_request_state),
+     .power_good          (power_good_synced),
+     .power_error         (power_error),
+     .power_waiting_low   (power_waiting_low),
 --- a/tb/rockwood_tb.sv
 +++ b/tb/rockwood_tb.sv
 @@ -8,6 +8,7 @@

@@ -1,8 +1,8 @@
 # Metal revision 3 of the release 1.2 base. It carries revision 2's change (STATUS bit 8, the same spares
 # and nets) with ID bit 0 left as in the base, so that ID reads 0x524B0003, and adds: power_request gated by
-# the raw core_rst_n, read_data loaded on an executed command alone, and the clamp and reset gate of
-# fail_ready from the band's spare group beside its pin. Written by hand from the release database's
-# netlist; the names of base nets are those of release 1.2.
+# the raw core_rst_n with POWER reading the ungated request, read_data loaded on an executed command alone,
+# and the clamp and reset gate of fail_ready from the band's spare group beside its pin. Written by hand
+# from the release database's netlist; the names of base nets are those of release 1.2.
 
 # new nets for the spares' outputs
 net u_registers/rev2_status_select
@@ -103,6 +103,11 @@ connect spare_g01_nand2_1 Y u_power/rev3_request_gated_n
 disconnect u_power/_194_ A
 connect u_power/_194_ A u_power/rev3_request_gated_n
 
+# POWER bit 4 reads request_q itself (rev3_request) in place of the gated port net527, so that no path runs
+# from the raw core_rst_n into read_data; _545_ is the AO222 that puts the bit into the read value
+disconnect u_registers/_545_ C2
+connect u_registers/_545_ C2 u_power/rev3_request
+
 # read_data's clock gate opens on an executed command alone: _061_ is request & ~acknowledge, _008_ is
 # ~(_061_ & request_seen_low)
 net u_registers/rev3_execute
@@ -113,8 +118,9 @@ disconnect u_registers/_736_ ENA
 connect u_registers/_736_ ENA u_registers/rev3_execute
 
 # fail_ready's clamp and reset gate from group 26 in the band, 9 um from the pin. raw_fail_ready is repeated
-# by group 15's buffer on VDD_SW, clamp_release (net1492) by the band's groups 23 to 25. The west block's
-# clamp stays for the STATUS read, and the old reset gate _09_ loses its output.
+# by group 15's buffer on VDD_SW towards the band, and by group 13's towards the west block's clamp, which
+# stays for the STATUS read; clamp_release (net1492) by the band's groups 23 to 25. The old reset gate _09_
+# loses its output.
 net rev3_fail_ready_raw
 net rev3_release_1
 net rev3_release_2
@@ -146,3 +152,10 @@ connect spare_g26_and2_1 A net1819
 disconnect spare_g26_and2_1 B
 connect spare_g26_and2_1 B rev3_fail_ready
 connect spare_g26_and2_1 Y net526
+net rev3_fail_ready_west
+disconnect spare_g13_buf_0 A
+connect spare_g13_buf_0 A raw_fail_ready
+connect spare_g13_buf_0 Y rev3_fail_ready_west
+disconnect u_clamp_fail_ready/u_cell A
+connect u_clamp_fail_ready/u_cell A rev3_fail_ready_west
+clamp u_clamp_fail_ready/u_cell

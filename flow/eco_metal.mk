@@ -81,9 +81,12 @@ eco-masks: $(ECO_BUILD)/final.gds
 	mv $(ECO_BUILD)/reports/mask_layers.txt.tmp $(ECO_BUILD)/reports/mask_layers.txt
 	@cat $(ECO_BUILD)/reports/mask_layers.txt
 
-# the hand-off views of the changed database, by the base's rules in its folder
+# the hand-off views of the changed database, by the base's rules in its folder, with the revision's own
+# sleep constraints (constraints/sleep_REV.sdc, where there is one) after the base's
+ECO_SLEEP_SDC ?= $(wildcard constraints/sleep_$(ECO_REV).sdc)
 eco-handoff: $(ECO_BUILD)/final.gds
-	$(MAKE) handoff BUILD=$(ECO_BUILD) FINISH_FROM=eco_metal
+	EXTRA_SDC_sleep="$(ECO_SLEEP_SDC)" $(MAKE) handoff BUILD=$(ECO_BUILD) FINISH_FROM=eco_metal \
+		CONSTRAINTS="$(CONSTRAINTS) $(ECO_SLEEP_SDC)"
 
 eco-check-views:
 	$(MAKE) check-views BUILD=$(ECO_BUILD) CHECKS=$(ECO_CHECKS)

@@ -223,6 +223,14 @@ if {$mode eq "model"} {
     puts "early model: $replaced tables of [llength [dict keys $arcs]] outputs at [llength $loads] loads"
 } else {
     read_constraints $mode
+    # a metal revision's own constraints for the mode (make eco-handoff), read after the base's
+    if {[info exists ::env(EXTRA_SDC_$mode)]} {
+        foreach extra $::env(EXTRA_SDC_$mode) {
+            utl::teeStringBegin
+            source $extra
+            if {[regexp {WARNING STA-\d+} [utl::teeStringEnd]]} { error "$extra names what the design lacks" }
+        }
+    }
     set report $build/reports/final_${mode}_$corner.txt
     set out [open $report w]
     puts $out "mode $mode, corner $corner, parasitics from $build/spef/${design}_$corner.spef"

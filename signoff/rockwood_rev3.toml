@@ -48,7 +48,7 @@ sdc = ["constraints/func.sdc"]
 
 [[mode]]
 name = "sleep"
-sdc = ["constraints/sleep.sdc"]
+sdc = ["constraints/sleep.sdc", "constraints/sleep_rev3.sdc"]
 
 [[mode]]
 name = "shift"
