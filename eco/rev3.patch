@@ -558,7 +558,15 @@
    logic       scan_mode = 1'b0;
    logic       power_good = 1'b0;
    logic       command_valid = 1'b0;
-@@ -34,6 +35,8 @@
+@@ -21,6 +22,7 @@
+   logic       drained = 1'b0;
+   logic [3:0] state_code;
+   logic       power_request;
++  logic       request_state;
+   logic       gate_enable;
+   logic       domain_reset;
+   logic       clamp_release;
+@@ -34,6 +36,8 @@
  
    always #0.625 clk = ~clk;
  
@@ -567,6 +575,31 @@
    power_sequencer u_power (.*);
  
    always @(posedge clk) begin
+@@ -93,6 +97,7 @@
+     @(negedge clk);
+     check("off", state_code == OFF);
+     check_outputs("off outputs", 5'b00100);
++    check("off request state", request_state == 1'b0);
+ 
+     // up commands only act in off, down commands only later
+     send(2'd2);
+@@ -100,6 +105,7 @@
+     send(2'd1);
+     check("request", state_code == REQUEST);
+     check_outputs("request outputs", 5'b10100);
++    check("request state", request_state == 1'b1);
+     repeat (10) @(negedge clk);
+     check("request waits", state_code == REQUEST);
+ 
+@@ -221,6 +227,8 @@
+     scan_mode = 1'b1;
+     #0.1;
+     check_outputs("scan outputs", 5'b10010);
++    // the POWER register's copy of the request is not forced by scan mode
++    check("scan request state", request_state == 1'b0);
+     scan_mode = 1'b0;
+ 
+     if (errors == 0) begin
 --- a/tests/unit/ring_tb.sv
 +++ b/tests/unit/ring_tb.sv
 @@ -2,6 +2,8 @@
