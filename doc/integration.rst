@@ -115,6 +115,9 @@ the early ones for -min, and held to the block's own timing on the final databas
 SPEF (func mode, without driving cell and derates). The check fails on a difference of
 more than 5 ps. On release 1.2 the models agree within 0.39 ps for clock-to-output and
 within 0.01 ps for the earliest arrivals, at every corner (fail_ready at SS: 1,118.00 ps).
+On release 1.4 they agree within 0.39 ps and 0.01 ps as well. Its fail_ready is slower
+(1,356.92 ps at SS, earliest 1,097.96 ps), because the latest path now runs from the
+sequencer's clamp_release register through the band's repeaters to the band clamp.
 On the release 1.1 database (commit 1beb8a5 with the early models added) the models agree within 0.01 ps for setup and hold at fail_data[0], fail_valid and
 result_ready, within 0.43 ps for clock-to-output and within 0.01 ps for the earliest
 arrival at fail_ready, result_valid and result_data[0], at every corner. The late model
@@ -508,16 +511,14 @@ writes it into the revision's sleep view. ``signoff/rockwood_rev3.toml`` signs t
 off with the base frozen, and ``make eco-own-checks`` runs the project's own checks on its
 netlist with its chain report, ``make check-band`` among them. ``make signoff`` builds the
 base, its own checks and sign-off, then the revision and its own checks and sign-off.
-Release 1.4 does not yet pass sign-off (the release 1.4 record), so release 1.3 is the
-signed-off release.
+Release 1.4 is the signed-off release (the release 1.4 record).
 
 Open misses
 -----------
 
-Release 1.4 misses sign-off on a slew of 323.4 ps against 320 ps at the west clamp's
-input, a crossing from core_rst_n into POWER bit 4 with no entry, and fail_ready not held
-in the sleep constraints (the release 1.4 record). Releases 1.2 and 1.3 have no open miss
-at sign-off. Release 1.2 reads SIGNOFF PASS in every mode (func, sleep, shift) and
+Releases 1.2, 1.3 and 1.4 have no open miss at sign-off. Release 1.4 keeps release 1.2's
+margins below, and fail_ready's output margin at SS is +17.5 ps (release 1.2: +151 ps),
+on the path from clamp_release through the band's repeaters. Release 1.2 reads SIGNOFF PASS in every mode (func, sleep, shift) and
 corner (SS, TT, FF). Its smallest margins are setup +0.3 ps at SS (``u_uf1``'s op_union
 register to the enable of a ``u_solve`` clock gate), hold +1.6 ps at FF (a ``u_uf1``
 register to a register file's write address, in func and shift) and the worst data slew

@@ -258,3 +258,13 @@ beside this file give the cause and the fix.
      - 0
      - 36,666 (die), 11,362 (cells)
      - ``release_1_4.rst``
+   * - release 1.4, metal revision 3's second layout on the release 1.3 run's build
+     - 7cf4ed9
+     - sign-off of the revision, ``--release``: SIGNOFF PASS (30 passed)
+     - +0.0003
+     - 0
+     - +0.002 (FF)
+     - none
+     - 0
+     - 36,666 (die), 11,362 (cells)
+     - ``release_1_4.rst``

@@ -5,8 +5,11 @@ Release 1.4 is metal revision 3 of the release 1.2 base. It holds release 1.3's 
 and mends three faults of it (design review F1 to F3): power_request is gated by the raw
 core_rst_n, a command lost to a core reset sets the error bit alone and leaves the held
 read data, and the clamp and reset gate of fail_ready are spares of the band's group 26
-beside the pin. ID reads 0x524B0003. The change is ``eco/rev3.patch`` (against release
-1.2's RTL and benches) and ``eco/rev3.txt``. It is not signed off yet.
+beside the pin. POWER bit 4 reads the sequencer's request without the gate (F5). ID reads
+0x524B0003. The change is ``eco/rev3.patch`` (against release 1.2's RTL and benches),
+``eco/rev3.txt`` and, for sign-off and the views, ``constraints/sleep_rev3.sdc``. It was
+laid out twice: the first layout failed sign-off on three counts, and the second, with
+their fixes, is the release.
 
 Tests before the layout
 -----------------------
@@ -22,10 +25,16 @@ acknowledge failed", for 0 to 3 cycles, and the error frame's data). The bench r
 Verilator, which starts registers at 0, so the check before the first core_clk edge only
 fails in a four-state simulator.
 
-The layout change
------------------
+With the second layout's patch (commit 7cf4ed9), ``.ci/run`` from a clean clone with an
+empty HOME passed 10 of 10 in 18 min 34 s, the revision's design, bench and unit benches
+among them. At commit aea9bda it had failed the revision's unit benches, because the
+power sequencer's bench, which connects by name, did not declare the new output; commit
+7cf4ed9 declares and checks it.
 
-On the release 1.2 build of the release run (commit 97e5418, below), from commit
+First layout
+------------
+
+On the release 1.2 build of the release run (commit 97e5418, in the release 1.3 record), from commit
 c509f9e with ``build/`` pointing at that build: ``make eco-build``.
 
 - The edit checks: "clamp spare_g26_and2_0: rev3_fail_ready_raw released by
@@ -59,8 +68,8 @@ c509f9e with ``build/`` pointing at that build: ``make eco-build``.
   wiring in red, wiring taken out in blue. The west block's changes sit at the lower
   left, the band's along the top.
 
-Sign-off
---------
+First sign-off
+--------------
 
 ``signoff run signoff/rockwood_rev3.toml -j 8 --record``: SIGNOFF FAIL, 26 passed,
 failed crossings, electrical and constrained. Equivalence with the patched synthesis,
@@ -84,35 +93,148 @@ LVS pass. Setup +0.312 ps at SS, hold +1.569 ps at FF, power 58.40 mW, wire 652,
   mode also holds ``spare_g26_and2_0/B`` at 0, in an SDC of the revision's own, since the
   base's constraints are frozen.
 
-Each stands in ``signoff/pending``. None of the fixes has been run.
+Each stood in ``signoff/pending`` until the second layout.
+
+Second layout
+-------------
+
+The fixes, from commit 7cf4ed9 on the same build (commit aea9bda for the layout; 7cf4ed9
+adds only the unit bench's checks of the new output):
+
+- crossings: the patch gives the sequencer a second output, request_state (request_q
+  itself), which POWER bit 4 reads in place of the port. In the change file, ``_545_``'s
+  C2 (the AO222 that puts the bit into the read value) moves from the port net ``net527``
+  to group 1's INV output ``u_power/rev3_request``, which already carries request_q. No
+  spare is added. The bit differs from the port only in core reset and scan mode. The
+  unit bench ``power_sequencer_tb`` checks the output low in OFF, high in REQUEST and not
+  forced by scan mode; with request_state taken from power_request it fails ("scan
+  request state failed").
+- electrical: a second switched repeater for the west clamp. The first try used group
+  14's buffer, 14 um from the driver inside engine 1. Its route did not settle: the
+  router's check found 11, 8, 7, 8 and 13 markers after rounds 1 to 5, each round
+  pulling in more of engine 1's nets around (76 to 97 um, 61 to 76 um), and the run was
+  stopped. Group 13's buffer, at 47.4 um, keeps raw_fail_ready's route close to the
+  first layout's, and its own net runs through the west of the analysis domain. The
+  west clamp is declared with ``clamp``, since it now reads a net that a spare drives.
+- constrained: ``constraints/sleep_rev3.sdc`` holds ``spare_g26_and2_0/B`` at 0 and is
+  read after the base's sleep SDC, in the revision's sign-off and in its sleep views
+  (``make eco-handoff`` passes it to the view sessions).
+
+``make eco-build`` with ``build/`` on the same build:
+
+- The edit checks: "clamp spare_g26_and2_0: rev3_fail_ready_raw released by
+  rev3_release_3", "clamp u_clamp_fail_ready/u_cell: rev3_fail_ready_west released by
+  net1492", "chain 6: 906 flops (base 905), non-inverting"; 125 edits, 51 nets changed.
+- Route: "ECO route: 51 nets and 11 held neighbours in 3 rounds, 7 min 29 s of routing at
+  12 threads, no marker left in the router's check of the routed nets" (11 and 2 markers
+  after rounds 1 and 2).
+- Base check PASS for the database (180,018 instances, none added, removed, changed,
+  turned or moved) and the GDS. Masks that differ: M1 to M5 and V1 to V4, as in the first
+  layout; M5 only loses 9 shapes and V4 16 vias of changed nets.
+- ``make eco-check-units``: ring_tb, power_sequencer_tb, result_buffer_tb and mbist_tb
+  pass.
+- ``make eco-own-checks``: all pass. Scan shift through 8 chains (chain 6: 906 flops,
+  power_request held high and all 90 clamps open in all 1,873 shift cycles), four-state
+  (9,312 core_clk cycles), isolation ("switched nets reaching always-on logic: 89, not
+  through a clamp: 0"), BIST on the netlist (planted stuck bit: BIST_FAIL 0x004), figures
+  (all met), hold classes (11,234 hold buffers), IR (VDD and VDD_SW within 2.4% at the
+  workload) and the band: clamp 12.9 um and port gate 11.8 um from the pin.
+
+``signoff run signoff/rockwood_rev3.toml -j 10 --record``: SIGNOFF FAIL, 26 passed, and
+the only items that failed were the three pending rows, with nothing under them
+("nothing fails under the pending row rockwood_rev3:crossings: remove the row", the same
+for electrical and constrained). No crossing lacks an entry in func or sleep, every
+output has a delay in sleep, and the worst slew is 309.8 ps at
+``u_analysis/u_gather/_09594_/B1``, the base's pin. Setup +0.318 ps at SS, hold +1.569 ps
+at FF, power 58.397 mW, wire 652,535 um, synthesized cells 61,884. The rows were taken
+out of ``signoff/pending``.
+
+fail_ready's output margin at SS is +17.5 ps (release 1.2: +151 ps). Its latest path
+starts at the sequencer's clamp_release register and runs through the west block's
+repeaters and the band's three BUFx2 spares (groups 23 to 25) to the band clamp, 1,448
+ps after the clock edge. The data path from the analysis domain (raw_fail_ready through
+group 15's buffer) arrives at 1,242 ps, +224 ps. Both were read from the ECO's own SPEF
+in a separate session (func, SS).
+
+Sign-off of the second layout
+-----------------------------
+
+On the same build, from commit 7cf4ed9 with ``signoff/pending`` emptied: ``signoff run
+signoff/rockwood_rev3.toml --release -j 10 --out build/signoff-release-rev3`` read
+**SIGNOFF PASS**, 30 passed (lock and record among them; antenna, rebuilt, levels and
+faults not applicable), in about 28 minutes beside ``make eco-handoff``. Equivalence with
+the patched synthesis (11,848 registers, 69 outputs), gate simulation (20 items), frozen
+(no cell added, removed, moved or resized; V7 to M9 unchanged), crossings, electrical and
+constrained pass. Its figures equal the rows that the run before it wrote into
+``runs/signoff.csv``. The mutants check leaves the same three survivors as release 1.2's
+sign-off (5, 21 and 91).
+
+``make eco-handoff`` then ``make eco-check-views``: the sleep sessions read
+``constraints/sleep_rev3.sdc`` after the base's SDC, and the written
+``rockwood_sleep.sdc`` holds ``spare_g26_and2_0/B`` at 0. LEF and both netlists read back
+(79,703 instances), and the late and early Liberty models agree with the block within
+0.39 ps at every corner. fail_ready's clock-to-output at SS is 1,356.92 ps (release 1.2:
+1,118.00 ps), its earliest arrival 1,097.96 ps.
+
+Release run
+-----------
+
+A release run of release 1.4, one ``make gds`` from a clean clone of commit 8cd18d8 into
+a new empty build under ``/var/cache``, to be continued by ``make signoff`` at the final
+commit, was started beside the second layout and stopped after global routing. Its
+detailed route (peak 36.5 GB in release 1.2's record) and the revision's sign-off (about
+20 GB) do not fit side by side in the machine's 47 GB, and the run would not have ended
+within the session. Release 1.4 therefore has no release run; its base is the release
+1.2 database of release 1.3's release run, whose rows equal the committed ones.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.3 (release run)
-     - Revision 3
+     - Revision 3, first layout
+     - Revision 3, second layout (release 1.4)
    * - ID
      - 0x524B0002
+     - 0x524B0003
      - 0x524B0003
    * - nets
      - 10 new, 33 routed again
      - 17 new (8 of them for this revision), 54 routed again (48 changed, 6 held)
+     - 18 new (9 of them for this revision), 62 routed again (51 changed, 11 held)
+   * - spares used
+     - 10
+     - 18
+     - 19
    * - masks
      - M1 to M4, V1 to V3
+     - M1 to M5, V1 to V4
      - M1 to M5, V1 to V4
    * - fail_ready clamp, port gate
      - west block, 53.2 um (placed database)
      - 12.9 um, 11.8 um, in the band
+     - 12.9 um, 11.8 um, in the band
+   * - worst slew at SS
+     - 309.8 ps
+     - 323.4 ps (west clamp)
+     - 309.8 ps
    * - setup SS, hold FF
      - +0.306 ps, +1.569 ps
      - +0.312 ps, +1.569 ps
+     - +0.318 ps, +1.569 ps
+   * - fail_ready output margin at SS
+     - +151 ps
+     - not read
+     - +17.5 ps
    * - wire length
      - 652,117 um
      - 652,515 um
+     - 652,535 um
    * - synthesized cells (equivalence reference)
      - 61,871
      - 61,874
+     - 61,884
    * - sign-off
      - SIGNOFF PASS, 29 passed
      - SIGNOFF FAIL, 26 passed
+     - SIGNOFF PASS, 30 passed (``--release``)

@@ -46,12 +46,12 @@ rockwood_rev3,cell_area_um2,11361.9
 rockwood_rev3,core_area_um2,34487.2
 rockwood_rev3,die_area_um2,36666.1
 rockwood_rev3,excepted_endpoints,576
-rockwood_rev3,exceptions,34
+rockwood_rev3,exceptions,35
 rockwood_rev3,hold_slack_ns,0.001569
 rockwood_rev3,max_delays_ns,1.25
 rockwood_rev3,period_ns,1.25
 rockwood_rev3,power_mw,58.397
-rockwood_rev3,setup_slack_ns,0.000312
-rockwood_rev3,synth_cells,61874
+rockwood_rev3,setup_slack_ns,0.000318
+rockwood_rev3,synth_cells,61884
 rockwood_rev3,timed_endpoints,54432
-rockwood_rev3,wire_length_um,652515
+rockwood_rev3,wire_length_um,652535
