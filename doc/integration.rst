@@ -98,7 +98,8 @@ setup and the early model for hold:
    read_liberty -corner slow -min rockwood_slow_early.lib
 
 A parent that times hold with the late model alone is optimistic at the outputs,
-because at SS the earliest path to fail_ready is 103 ps faster than its arc.
+because at SS the earliest path to fail_ready is 103 ps faster than its arc on release
+1.1, and 259 ps on release 1.4.
 
 Each model is written in a session of its own corner, because with several corners
 loaded the fast model takes the slow clock-to-output delays. The models leave out the
@@ -114,10 +115,12 @@ models are placed in a parent that holds the block alone, the late ones read for
 the early ones for -min, and held to the block's own timing on the final database and
 SPEF (func mode, without driving cell and derates). The check fails on a difference of
 more than 5 ps. On release 1.2 the models agree within 0.39 ps for clock-to-output and
-within 0.01 ps for the earliest arrivals, at every corner (fail_ready at SS: 1,118.00 ps).
-On release 1.4 they agree within 0.39 ps and 0.01 ps as well. Its fail_ready is slower
-(1,356.92 ps at SS, earliest 1,097.96 ps), because the latest path now runs from the
-sequencer's clamp_release register through the band's repeaters to the band clamp.
+within 0.01 ps for the earliest arrivals, at every corner (fail_ready's earliest arrival
+at SS: 1,118.00 ps). On release 1.4 they agree within 0.39 ps and 0.01 ps as well.
+There fail_ready's clock-to-output at SS is 1,356.92 ps and its earliest arrival 1,097.96
+ps. Its latest path runs from the sequencer's clamp_release register through the band's
+repeaters to the band clamp, and its output margin at SS is 134 ps smaller than on
+release 1.2.
 On the release 1.1 database (commit 1beb8a5 with the early models added) the models agree within 0.01 ps for setup and hold at fail_data[0], fail_valid and
 result_ready, within 0.43 ps for clock-to-output and within 0.01 ps for the earliest
 arrival at fail_ready, result_valid and result_data[0], at every corner. The late model

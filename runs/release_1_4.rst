@@ -173,8 +173,8 @@ sign-off (5, 21 and 91).
 ``constraints/sleep_rev3.sdc`` after the base's SDC, and the written
 ``rockwood_sleep.sdc`` holds ``spare_g26_and2_0/B`` at 0. LEF and both netlists read back
 (79,703 instances), and the late and early Liberty models agree with the block within
-0.39 ps at every corner. fail_ready's clock-to-output at SS is 1,356.92 ps (release 1.2:
-1,118.00 ps), its earliest arrival 1,097.96 ps.
+0.39 ps at every corner. fail_ready's clock-to-output at SS is 1,356.92 ps and its
+earliest arrival 1,097.96 ps (release 1.2's record: earliest arrival 1,118.00 ps).
 
 Release run
 -----------
