@@ -117,10 +117,10 @@ connect spare_g01_inv_3 Y u_registers/rev3_execute
 disconnect u_registers/_736_ ENA
 connect u_registers/_736_ ENA u_registers/rev3_execute
 
-# fail_ready's clamp and reset gate from group 26 in the band, 9 um from the pin. raw_fail_ready is repeated
-# by group 15's buffer on VDD_SW towards the band, and by group 13's towards the west block's clamp, which
-# stays for the STATUS read; clamp_release (net1492) by the band's groups 23 to 25. The old reset gate _09_
-# loses its output.
+# fail_ready's clamp and reset gate from group 26 in the band, 12.9 and 11.8 um from the pin. raw_fail_ready
+# is repeated by group 15's buffer on VDD_SW towards the band, and by group 13's towards the west block's
+# clamp, which stays for the STATUS read; clamp_release (net1492) by the band's groups 23 to 25. The old
+# reset gate _09_ loses its output.
 net rev3_fail_ready_raw
 net rev3_release_1
 net rev3_release_2
