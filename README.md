@@ -42,6 +42,7 @@ mends all three. `make eco-handoff` wrote its views, with the band clamp held in
 SDC, and `make eco-check-views` passed. The record is [runs/release_1_4.rst](runs/release_1_4.rst),
 the change's wiring (`make eco-picture`) [runs/rev3_change.png](runs/rev3_change.png).
 A release run of release 1.4 (one `make signoff` from a clean checkout) has not been run.
+Commit af694bd changes only a comment of `eco/rev3.txt`.
 
 Release 1.3, metal revision 2, is signed off in its release run: one `make signoff` from a
 clean checkout of commit 97e5418 (`build/` a new empty link) read **SIGNOFF PASS** for the
@@ -57,8 +58,8 @@ build them. Release 1.3 has the three faults that release 1.4 mends
 Release 1.2 is signed off: one `make signoff` from a clean checkout (commit eba510f,
 `build/` a new empty link under `/var/cache`, continued by its content stamps to commit
 63f7506 after three flow changes, listed in [runs/release_1_2.rst](runs/release_1_2.rst))
-read **SIGNOFF PASS** with every own script passing; the table's figures come from that
-run. Release 1.2 adds to release 1.1 spare cells (29 groups, 986 cells, 102.3 um2) locked
+read **SIGNOFF PASS** with every own script passing; the table's decap and route rows come
+from that run. Release 1.2 adds to release 1.1 spare cells (29 groups, 986 cells, 102.3 um2) locked
 ahead of placement, decap in the fill of both domains, early timing models for hold at the
 parent, and a metal-only ECO stage (`make eco-metal`) with its base check, tried once on
 this release ([runs/eco_trial_1_2.rst](runs/eco_trial_1_2.rst)). Its first base (commit
