@@ -176,6 +176,15 @@ sign-off (5, 21 and 91).
 0.39 ps at every corner. fail_ready's clock-to-output at SS is 1,356.92 ps and its
 earliest arrival 1,097.96 ps (release 1.2's record: earliest arrival 1,118.00 ps).
 
+Repeat
+------
+
+Commit af694bd changes only a comment of ``eco/rev3.txt``. ``make eco-build`` at that
+commit, on the same build, redid the ECO stage ("ECO route: 51 nets and 11 held
+neighbours in 3 rounds, 7 min 20 s of routing at 12 threads") and gave a GDS and a DEF
+byte-identical to the signed-off ones (SHA-256 compared). ``.ci/run`` from a clean clone
+of a78fcaa with an empty HOME passed 10 of 10 in 19 min 38 s.
+
 Release run
 -----------
 

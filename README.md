@@ -42,7 +42,9 @@ mends all three. `make eco-handoff` wrote its views, with the band clamp held in
 SDC, and `make eco-check-views` passed. The record is [runs/release_1_4.rst](runs/release_1_4.rst),
 the change's wiring (`make eco-picture`) [runs/rev3_change.png](runs/rev3_change.png).
 A release run of release 1.4 (one `make signoff` from a clean checkout) has not been run.
-Commit af694bd changes only a comment of `eco/rev3.txt`.
+Commit af694bd changes only a comment of `eco/rev3.txt`; `make eco-build` run again at
+that commit, on the same build, gave a byte-identical GDS and DEF. `.ci/run` from a clean
+clone of a78fcaa with an empty HOME passed 10 of 10 in 19 min 38 s.
 
 Release 1.3, metal revision 2, is signed off in its release run: one `make signoff` from a
 clean checkout of commit 97e5418 (`build/` a new empty link) read **SIGNOFF PASS** for the
