@@ -459,7 +459,7 @@ apart as follows.
      - reads 0, writes to STATUS ignored
      - lost region since cleared (Rockwood interface, section Register ring)
      - as release 1.3
-   * - power_request with core_rst_n asserted
+   * - power_request with core_rst_n asserted outside scan mode
      - high until the synchronized reset clears the sequencer (three core_clk edges)
      - as release 1.2
      - low from the pin's fall

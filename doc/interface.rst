@@ -100,7 +100,8 @@ Ports
      - 1
      - core_clk
      - west
-     - requests the board to switch VDD_SW on, low while core_rst_n is asserted
+     - requests the board to switch VDD_SW on, low while core_rst_n is asserted outside
+       scan mode
    * - scan_en
      - in
      - 1

@@ -499,11 +499,8 @@ reads ID 0x524B0003, and adds three changes, again from spare cells connected in
   pin (Floorplan). The west block's clamp of release 1.2 still feeds the fail_ready bit
   of STATUS.
 
-In releases 1.2 and 1.3 power_request follows the sequencer's register until the
-synchronized reset clears it, a core reset during a ring read clears the held data, and
-the clamp of fail_ready is in the west block with its reset gate 53 um from the pin. The
-patch and change file of release 1.4 hold the whole change against release 1.2, so the
-release is one ECO on the base database.
+The patch and change file of release 1.4 hold the whole change against release 1.2, so
+the release is one ECO on the base database.
 
 Size
 ----

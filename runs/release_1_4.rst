@@ -193,8 +193,14 @@ a new empty build under ``/var/cache``, to be continued by ``make signoff`` at t
 commit, was started beside the second layout and stopped after global routing. Its
 detailed route (peak 36.5 GB in release 1.2's record) and the revision's sign-off (about
 20 GB) do not fit side by side in the machine's 47 GB, and the run would not have ended
-within the session. Release 1.4 therefore has no release run; its base is the release
-1.2 database of release 1.3's release run, whose rows equal the committed ones.
+within the session. A second, one ``make signoff`` from a clean clone of commit 56409a8
+into a new empty build, did not finish: the machine it ran on was replaced and its build
+was lost. A third, from a clean clone of commit de053f8 (the same design, flow and checks;
+documents only differ) into a new empty build under ``/var/cache``, runs ``make signoff``
+with nothing heavy beside it, then ``signoff run signoff/rockwood_rev3.toml --release``,
+``make eco-handoff`` and ``make eco-check-views`` on its build. Until it has passed,
+release 1.4 has no release run; the figures below are of the revision on the release 1.2
+database of release 1.3's release run, whose rows equal the committed ones.
 
 .. list-table::
    :header-rows: 1

@@ -26,33 +26,28 @@ registers in [doc/interface.rst](doc/interface.rst), the integration notes in
 Release 1.4, metal revision 3 of the release 1.2 base, is **not yet signed off**: the
 requirements sign a design off on one `make signoff` from a clean checkout that reads
 SIGNOFF PASS at every level with every own script passing, and release 1.4 has not had
-that run. One was started from a clean clone of commit 56409a8 with `build/` a new empty
-link; until it has passed, this paragraph says what did pass and on which build. On the
-release 1.2 build of release 1.3's release run (a checkout of commit 97e5418; files that a
-clean run of the base reads have changed since: the base configuration's two waiver
-reasons, the isolation check's gate preparation and the view script),
-`signoff run signoff/rockwood_rev3.toml --release` read **SIGNOFF PASS** (30 passed, lock
-and record among them; commit 7cf4ed9), and every own script passed on its netlist.
-ID reads 0x524B0003. It holds power_request low from
-the fall of core_rst_n, with POWER bit 4 reading the sequencer's request without that
-gate, keeps the held read data when a core reset cuts a ring read, and takes the clamp
-and reset gate of fail_ready from the band's spare group beside the pin, 12.9 and 11.8 um
-from it (see the design review, F1 to F5); it keeps release 1.3's STATUS bit 8. The change
-is `eco/rev3.patch` (RTL and benches, the whole change against release 1.2),
-`eco/rev3.txt` (connections) and `constraints/sleep_rev3.sdc` (the band clamp held in
-sleep), applied by make to copies of the release 1.2 design and routed database: 19
-spares and 18 new nets, 51 nets changed and 11 neighbours routed again, on the masks M1 to
-M5 and V1 to V4. Its benches pass on the patched RTL and fail on release 1.3's. The first
-layout of the change failed sign-off on a slew at the west clamp, a crossing from
-core_rst_n into POWER bit 4 and fail_ready in the sleep constraints; the second layout
-mends all three. On the same build, `make eco-handoff` wrote its views, with the band
-clamp held in the sleep SDC, and `make eco-check-views` passed. The record is
+that run. Its release run, from a clean clone of commit de053f8 into a new empty build,
+runs. What has passed: on the release 1.2 build of release 1.3's release run (commit
+97e5418), `signoff run signoff/rockwood_rev3.toml --release` read **SIGNOFF PASS** (30
+passed, lock and record among them; commit 7cf4ed9), every own script passed on its
+netlist, `make eco-handoff` wrote its views and `make eco-check-views` passed. Files that
+a clean run of the base reads have changed since that build (the base configuration's two
+waiver reasons, the isolation check's gate preparation and the view script), so that
+build does not stand for this commit. Until the release run has passed, release 1.3
+(below) is the signed-off release.
+
+Release 1.4 reads ID 0x524B0003. It holds power_request low from the fall of core_rst_n
+outside scan mode, with POWER bit 4 reading the sequencer's request without that gate,
+keeps the held read data when a core reset cuts a ring read, and takes the clamp and reset
+gate of fail_ready from the band's spare group beside the pin, 12.9 and 11.8 um from it
+(design review, F1 to F5); it keeps release 1.3's STATUS bit 8. The change is
+`eco/rev3.patch` (RTL and benches, the whole change against release 1.2), `eco/rev3.txt`
+(connections) and `constraints/sleep_rev3.sdc` (the band clamp held in sleep), applied by
+make to copies of the release 1.2 design and routed database: 19 spares and 18 new nets,
+51 nets changed and 11 neighbours routed again, on the masks M1 to M5 and V1 to V4. Its
+benches pass on the patched RTL and fail on release 1.3's. The record is
 [runs/release_1_4.rst](runs/release_1_4.rst), the change's wiring (`make eco-picture`)
 [runs/rev3_change.png](runs/rev3_change.png).
-Commit af694bd changes only a comment of `eco/rev3.txt`; `make eco-build` run again at
-that commit, on the same build, gave a byte-identical GDS and DEF. `.ci/run` from a clean
-clone of a78fcaa with an empty HOME passed 10 of 10 in 19 min 38 s.
-Until release 1.4's release run has passed, release 1.3 (below) is the signed-off release.
 
 Release 1.3, metal revision 2, is signed off in its release run: one `make signoff` from a
 clean checkout of commit 97e5418 (`build/` a new empty link) read **SIGNOFF PASS** for the
@@ -139,10 +134,7 @@ signed off; its figures stay in the closure record.
 Open:
 
 - Release 1.4 is not signed off until its release run (one `make signoff` from a clean
-  checkout, over five hours) passes. The first one started was stopped after global
-  routing, because its detailed route (peak 36.5 GB) and the revision's sign-off (about
-  20 GB) do not fit side by side in this machine's 47 GB; a second, from commit 56409a8,
-  runs with nothing heavy beside it.
+  checkout of commit de053f8, over five hours, with nothing heavy beside it) passes.
 - fail_ready's output margin at SS fell from +151 ps (release 1.2) to +17.5 ps in
   release 1.4. Its latest path is now clamp_release, from the west block through three
   BUFx2 spares of the band to the band clamp; the data path from the analysis domain has
