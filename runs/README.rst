@@ -268,3 +268,13 @@ beside this file give the cause and the fix.
      - 0
      - 36,666 (die), 11,362 (cells)
      - ``release_1_4.rst``
+   * - release 1.4, one ``make signoff`` from a clean checkout (not ended)
+     - de053f8
+     - detailed route, 4 h 46 min 32 s at 12 threads; stopped at extraction
+     - +0.060 (global route)
+     -
+     -
+     - 0 (global route)
+     - 0 (router)
+     - 36,666 (die)
+     - ``release_1_4.rst``

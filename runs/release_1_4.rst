@@ -195,12 +195,31 @@ detailed route (peak 36.5 GB in release 1.2's record) and the revision's sign-of
 20 GB) do not fit side by side in the machine's 47 GB, and the run would not have ended
 within the session. A second, one ``make signoff`` from a clean clone of commit 56409a8
 into a new empty build, did not finish: the machine it ran on was replaced and its build
-was lost. A third, from a clean clone of commit de053f8 (the same design, flow and checks;
-documents only differ) into a new empty build under ``/var/cache``, runs ``make signoff``
-with nothing heavy beside it, then ``signoff run signoff/rockwood_rev3.toml --release``,
-``make eco-handoff`` and ``make eco-check-views`` on its build. Until it has passed,
-release 1.4 has no release run; the figures below are of the revision on the release 1.2
-database of release 1.3's release run, whose rows equal the committed ones.
+was lost.
+
+The third is one ``make signoff`` from a clean clone of commit de053f8 (the design, flow
+and checks of 56409a8; documents only differ) into a new empty build under
+``/var/cache/rockwood``, with nothing heavy beside it after placement. Its figures,
+from its logs:
+
+- Synthesis to global route in 1 h 12 min (``.ci/run`` from a clean clone of f3a6812 ran
+  beside its placement and clock tree, and passed 10 of 10 in 29 min 46 s). Global route:
+  overflow 0 on every layer, 797,816 um; setup at SS at global route +60.35 ps for core_clk
+  (``groute_timing.txt``).
+- Detailed route at 12 threads: 4 h 46 min 32 s, markers 26,575 / 4,466 / 3,470 / 143 /
+  23 / 4 / 4 / 0, release 1.2's counts; peak 36.6 GB; wire length 651,880 um; antenna 0.
+  The first three passes took 59 min 21 s, 1 h 38 min 56 s and 1 h 05 min 48 s (release
+  1.2's record: 2 h 19 min 30 s in all, first pass 31 min 06 s with a sign-off beside it),
+  so this machine routes at about half the speed of the one that built release 1.2.
+- The routed database is saved. The run was stopped at the next stage, the extraction
+  of the routed database, because the working time ended; finish, the ECOs, GDS, the own
+  scripts, both sign-off runs, ``make eco-handoff`` and ``make eco-check-views`` have not
+  run on this build.
+
+The run continues on its build, by its content stamps, at the same commit, as release
+1.2's run did. Until it has passed, release 1.4 has no release run; the figures below are
+of the revision on the release 1.2 database of release 1.3's release run, whose rows equal
+the committed ones.
 
 .. list-table::
    :header-rows: 1

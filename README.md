@@ -26,8 +26,10 @@ registers in [doc/interface.rst](doc/interface.rst), the integration notes in
 Release 1.4, metal revision 3 of the release 1.2 base, is **not yet signed off**: the
 requirements sign a design off on one `make signoff` from a clean checkout that reads
 SIGNOFF PASS at every level with every own script passing, and release 1.4 has not had
-that run. Its release run, from a clean clone of commit de053f8 into a new empty build,
-runs. What has passed: on the release 1.2 build of release 1.3's release run (commit
+that run. Its release run, one `make signoff` from a clean clone of commit de053f8 into a
+new empty build, has passed detailed routing (0 router markers) and was stopped at
+the next stage, extraction; it continues on its build, by its content stamps, at the
+same commit. What has passed: on the release 1.2 build of release 1.3's release run (commit
 97e5418), `signoff run signoff/rockwood_rev3.toml --release` read **SIGNOFF PASS** (30
 passed, lock and record among them; commit 7cf4ed9), every own script passed on its
 netlist, `make eco-handoff` wrote its views and `make eco-check-views` passed. Files that
@@ -134,7 +136,10 @@ signed off; its figures stay in the closure record.
 Open:
 
 - Release 1.4 is not signed off until its release run (one `make signoff` from a clean
-  checkout of commit de053f8, over five hours, with nothing heavy beside it) passes.
+  checkout of commit de053f8, with nothing heavy beside it) passes. On the machine that
+  runs it, the detailed route alone took 4 h 46 min 32 s at 12 threads (release 1.2's
+  record: 2 h 19 min 30 s), so the whole run takes longer than one working day of eight
+  hours there, and it continues on its build from the saved routed database.
 - fail_ready's output margin at SS fell from +151 ps (release 1.2) to +17.5 ps in
   release 1.4. Its latest path is now clamp_release, from the west block through three
   BUFx2 spares of the band to the band clamp; the data path from the analysis domain has
