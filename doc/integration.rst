@@ -514,17 +514,16 @@ writes it into the revision's sleep view. ``signoff/rockwood_rev3.toml`` signs t
 off with the base frozen, and ``make eco-own-checks`` runs the project's own checks on its
 netlist with its chain report, ``make check-band`` among them. ``make signoff`` builds the
 base, its own checks and sign-off, then the revision and its own checks and sign-off.
-Release 1.4 is not yet signed off: its revision read SIGNOFF PASS with ``--release`` on
-the release 1.2 build of release 1.3's release run, but the requirements sign a design off
-on one ``make signoff`` from a clean checkout, and release 1.4 has not had that run yet
-(the release 1.4 record). Until it has passed, release 1.3 is the signed-off release.
+Release 1.4 is the signed-off release: in its release run, one ``make signoff`` from a
+clean checkout of commit de053f8, the base and the revision read SIGNOFF PASS with every
+own script passing, and on that build the revision's ``--release`` run read SIGNOFF PASS
+and its views passed ``make eco-check-views`` (the release 1.4 record, Release run).
 
 Open misses
 -----------
 
-Releases 1.2 and 1.3 have no open miss at sign-off, nor has release 1.4 at its revision's
-sign-off on release 1.3's build. Release 1.4 keeps release 1.2's
-margins below, and fail_ready's output margin at SS is +17.5 ps (release 1.2: +151 ps),
+Releases 1.2, 1.3 and 1.4 have no open miss at sign-off. Release 1.4 keeps release 1.2's
+margins below, and fail_ready's output margin at SS is +17.6 ps at sign-off (release 1.2: +151 ps),
 on the path from clamp_release through the band's repeaters. Release 1.2 reads SIGNOFF PASS in every mode (func, sleep, shift) and
 corner (SS, TT, FF). Its smallest margins are setup +0.3 ps at SS (``u_uf1``'s op_union
 register to the enable of a ``u_solve`` clock gate), hold +1.6 ps at FF (a ``u_uf1``

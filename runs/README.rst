@@ -268,13 +268,13 @@ beside this file give the cause and the fix.
      - 0
      - 36,666 (die), 11,362 (cells)
      - ``release_1_4.rst``
-   * - release 1.4, one ``make signoff`` from a clean checkout (not ended)
+   * - release 1.4, release run: one ``make signoff`` from a clean checkout
      - de053f8
-     - detailed route, 4 h 46 min 32 s at 12 threads; stopped at extraction
-     - +0.060 (global route)
-     -
-     -
+     - sign-off: SIGNOFF PASS, base (28 passed) and revision (29 passed), own scripts pass; ``--release`` on its build: SIGNOFF PASS (30 passed); ``make eco-handoff`` and ``make eco-check-views`` pass
+     - +0.0003
+     - 0
+     - +0.002 (FF)
      - 0 (global route)
      - 0 (router)
-     - 36,666 (die)
+     - 36,666 (die), 11,362 (cells)
      - ``release_1_4.rst``

@@ -188,21 +188,20 @@ of a78fcaa with an empty HOME passed 10 of 10 in 19 min 38 s.
 Release run
 -----------
 
-A release run of release 1.4, one ``make gds`` from a clean clone of commit 8cd18d8 into
-a new empty build under ``/var/cache``, to be continued by ``make signoff`` at the final
-commit, was started beside the second layout and stopped after global routing. Its
-detailed route (peak 36.5 GB in release 1.2's record) and the revision's sign-off (about
-20 GB) do not fit side by side in the machine's 47 GB, and the run would not have ended
-within the session. A second, one ``make signoff`` from a clean clone of commit 56409a8
-into a new empty build, did not finish: the machine it ran on was replaced and its build
-was lost.
+Release 1.4 is signed off in one ``make signoff`` from a clean clone of commit de053f8
+(the design, flow and checks of 56409a8; documents only differ), ``build/`` a new empty
+link under ``/var/cache/rockwood``, with nothing heavy beside it after placement. It read
+**SIGNOFF PASS** for the base (28 passed) and for the revision (29 passed), every own
+script passed on both netlists, and ``make signoff`` returned 0. Its ``--record`` rows
+equal the committed ``runs/signoff.csv`` for both levels (the file is unchanged in the
+clone).
 
-The third is one ``make signoff`` from a clean clone of commit de053f8 (the design, flow
-and checks of 56409a8; documents only differ) into a new empty build under
-``/var/cache/rockwood``, with nothing heavy beside it after placement. Its figures,
-from its logs:
+The run was stopped once, at extraction, when a working session ended after the
+detailed route had saved its database, and went on by its content stamps at the same
+commit on the same build: 6 h 03 min up to the stop and 2 h 49 min after it, about 8 h
+52 min of running in all. Its figures, from its logs:
 
-- Synthesis to global route in 1 h 12 min (``.ci/run`` from a clean clone of f3a6812 ran
+- Synthesis to global route in 1 h 08 min (``.ci/run`` from a clean clone of f3a6812 ran
   beside its placement and clock tree, and passed 10 of 10 in 29 min 46 s). Global route:
   overflow 0 on every layer, 797,816 um; setup at SS at global route +60.35 ps for core_clk
   (``groute_timing.txt``).
@@ -211,15 +210,50 @@ from its logs:
   The first three passes took 59 min 21 s, 1 h 38 min 56 s and 1 h 05 min 48 s (release
   1.2's record: 2 h 19 min 30 s in all, first pass 31 min 06 s with a sign-off beside it),
   so this machine routes at about half the speed of the one that built release 1.2.
-- The routed database is saved. The run was stopped at the next stage, the extraction
-  of the routed database, because the working time ended; finish, the ECOs, GDS, the own
-  scripts, both sign-off runs, ``make eco-handoff`` and ``make eco-check-views`` have not
-  run on this build.
+- The base's targeted ECO: "ECO route: 12 nets and 19 held neighbours in 4 rounds, 36
+  min 8 s of routing at 12 threads, no marker left in the router's check of the routed
+  nets" (release 1.3's release run: 22 min 39 s, the same nets, neighbours and rounds).
+  Finish and GDS ended 1 h 16 min after the restart.
+- Base: SIGNOFF PASS, 28 passed; setup +0.306 ps at SS, hold +1.569 ps at FF, power
+  58.396 mW, wire 651,899 um, synthesized cells 61,774. Own scripts: figures (all met;
+  utilization 53.14% at the floorplan, SLVT 20.1%, 11,234 hold buffers), hold classes,
+  scan shift through 8 chains (chain 6: 905 flops), four-state, isolation, BIST on the
+  netlist (planted stuck bit: BIST_FAIL 0x004) and IR (VDD 0.32%, VDD_SW 1.36% at the
+  workload) pass.
+- Revision: "ECO route: 51 nets and 11 held neighbours in 3 rounds, 20 min 16 s of
+  routing at 12 threads, no marker left in the router's check of the routed nets" (the
+  second layout's nets, neighbours and rounds). Base check PASS for the database
+  (180,018 instances; 0 added, removed, with another master, turned or moved) and for the
+  GDS; masks that differ "M1, M2, M3, M4, M5, V1, V2, V3, V4". SIGNOFF PASS, 29 passed
+  (goals: nets_rerouted = 61); setup +0.318 ps at SS, hold +1.569 ps at FF, power 58.397
+  mW, wire 652,535 um, synthesized cells 61,884; fail_ready's output margin at SS
+  +17.6 ps (``output_setup/func/SS``, from clamp_release; the separate session on the
+  ECO's own SPEF, above, read +17.5 ps). Own scripts on its netlist pass: the patched
+  unit benches, scan shift (chain 6: 906 flops), four-state, isolation (89 switched nets,
+  0 not through a clamp), BIST on the netlist (BIST_FAIL 0x004), figures, hold classes,
+  IR, and the band (port gate ``spare_g26_and2_1`` 11.8 um and clamp ``spare_g26_and2_0``
+  12.9 um from the fail_ready pin).
+- SHA-256 of the GDS, for a later run to compare: base
+  ``1af0cecaddfe64bbfccc0d66d614aa07cebdfbfbd0e04fb4a6da95cd86f11683``, revision
+  ``ab97f7f9a1f318aa396496c36d12779ba616c44bed6d9e38f4417415746c5858``.
 
-The run continues on its build, by its content stamps, at the same commit, as release
-1.2's run did. Until it has passed, release 1.4 has no release run; the figures below are
-of the revision on the release 1.2 database of release 1.3's release run, whose rows equal
-the committed ones.
+On the same build, from that checkout: ``signoff run signoff/rockwood_rev3.toml --release
+-j 10 --out build/signoff-release-rev3`` read **SIGNOFF PASS**, 30 passed (lock, and record
+with its 14 figures agreeing with the committed rows; antenna, rebuilt, levels and faults
+not applicable), in 33 min 9 s beside ``make eco-handoff``. ``make eco-handoff`` then
+``make eco-check-views`` passed, ending 57 min 36 s after ``make signoff``: 17 views, LEF
+and both netlists read back (79,703 instances), the late and early Liberty models within
+0.39 ps of the block at every corner, fail_ready's clock-to-output at SS 1,356.92 ps and
+earliest arrival 1,097.96 ps (the second layout's figures), and the written
+``rockwood_sleep.sdc`` holds ``spare_g26_and2_0/B`` at 0.
+
+The two earlier release runs of release 1.4 did not end: one ``make gds`` from commit
+8cd18d8 was stopped after global routing, since its detailed route (peak 36.5 GB) and
+the revision's sign-off (about 20 GB) do not fit side by side in 47 GB, and one ``make
+signoff`` from commit 56409a8 was lost when the machine it ran on was replaced.
+
+The table compares the layouts of the change on the release 1.2 database of release 1.3's
+release run; the release run's figures for the revision, above, equal the second layout's.
 
 .. list-table::
    :header-rows: 1

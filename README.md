@@ -23,20 +23,16 @@ registers in [doc/interface.rst](doc/interface.rst), the integration notes in
 
 ## Status
 
-Release 1.4, metal revision 3 of the release 1.2 base, is **not yet signed off**: the
-requirements sign a design off on one `make signoff` from a clean checkout that reads
-SIGNOFF PASS at every level with every own script passing, and release 1.4 has not had
-that run. Its release run, one `make signoff` from a clean clone of commit de053f8 into a
-new empty build, has passed detailed routing (0 router markers) and was stopped at
-the next stage, extraction; it continues on its build, by its content stamps, at the
-same commit. What has passed: on the release 1.2 build of release 1.3's release run (commit
-97e5418), `signoff run signoff/rockwood_rev3.toml --release` read **SIGNOFF PASS** (30
-passed, lock and record among them; commit 7cf4ed9), every own script passed on its
-netlist, `make eco-handoff` wrote its views and `make eco-check-views` passed. Files that
-a clean run of the base reads have changed since that build (the base configuration's two
-waiver reasons, the isolation check's gate preparation and the view script), so that
-build does not stand for this commit. Until the release run has passed, release 1.3
-(below) is the signed-off release.
+Release 1.4, metal revision 3 of the release 1.2 base, is **signed off** in its release
+run: one `make signoff` from a clean checkout of commit de053f8 (`build/` a new empty link
+under `/var/cache`) read **SIGNOFF PASS** for the base (28 passed) and for the revision
+(29 passed), with every own script passing on both netlists and `runs/signoff.csv`
+unchanged by its rows. On that build, from that checkout, `signoff run
+signoff/rockwood_rev3.toml --release` read **SIGNOFF PASS** (30 passed, lock and record
+among them), `make eco-handoff` wrote its views and `make eco-check-views` passed. The
+run was stopped once, at extraction after the saved detailed route, and went on by its
+content stamps at the same commit on the same build
+([runs/release_1_4.rst](runs/release_1_4.rst), Release run).
 
 Release 1.4 reads ID 0x524B0003. It holds power_request low from the fall of core_rst_n
 outside scan mode, with POWER bit 4 reading the sequencer's request without that gate,
@@ -92,9 +88,8 @@ and again from one clean-checkout `make signoff` at that commit (28 passed, lock
 199 min 8 s, the same figures to the last digit). Its record is
 [runs/closure.rst](runs/closure.rst); every run is listed in [runs/](runs/README.rst).
 
-The table gives release 1.4's figures from the `--release` run on release 1.3's build
-(above, not yet a release run of release 1.4) and the own scripts on its netlist; the
-decap and route rows are of the release 1.2 base, which the revision keeps.
+The table gives release 1.4's figures from its release run at commit de053f8: the
+revision's sign-off, its own scripts and hand-off views, and the base's decap and route.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -114,8 +109,8 @@ decap and route rows are of the release 1.2 base, which the revision keeps.
 | power, workload at TT | reported | 58.40 mW (release 1.1: 58.71 mW) | release 1.4, sign-off |
 | cells | about 50,000 (ceiling 100,000) | 61,884 synthesized, 79,692 logic cells routed with tree, buffers and spares | release 1.4, sign-off and `make check-figures` |
 | spare cells | every logic cell within about 30 um of a group of its domain | 29 groups, 986 cells (680 on VDD_SW, 306 on VDD), 102.3 um2, 19 of them used by release 1.4; VDD 100% within 29.6 um, VDD_SW 99.98% within 30 um (farthest 30.7 um) | release 1.4, `make check-figures` |
-| decap | reported | VDD 10,055 cells (2,822.4 um2), VDD_SW 42,765 (7,805.6 um2) | release 1.2, detailed route |
-| detailed route | | 2 h 19 min 30 s at 12 threads (peak 36.5 GB), 26,575 markers after the first pass, 0 at the end; release 1.4's ECO route 7 min 29 s | release 1.2, router log; release 1.4, ECO log |
+| decap | reported | VDD 10,055 cells (2,822.4 um2), VDD_SW 42,765 (7,805.6 um2), as in release 1.2 | release 1.4, detailed route |
+| detailed route | | 4 h 46 min 32 s at 12 threads (peak 36.6 GB; release 1.2: 2 h 19 min 30 s on a machine that routes about twice as fast), 26,575 markers after the first pass, 0 at the end; the revision's ECO route 20 min 16 s | release 1.4, router and ECO logs |
 | region interval, workload | at most 6,000 cycles | 5,337 (`bench_region_cycles`) | sign-off bench |
 | mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 control; the three survivors shown equivalent at the ports (`make check-mutant-proofs`) | `make check-bench`, release 1.2's sign-off; release 1.4's sign-off leaves the same three |
 | scan chains | at most 2,000 flops | 8 chains (1,808 flops at most), shift simulation passes | release 1.4, `make check-scan` |
@@ -135,12 +130,7 @@ signed off; its figures stay in the closure record.
 
 Open:
 
-- Release 1.4 is not signed off until its release run (one `make signoff` from a clean
-  checkout of commit de053f8, with nothing heavy beside it) passes. On the machine that
-  runs it, the detailed route alone took 4 h 46 min 32 s at 12 threads (release 1.2's
-  record: 2 h 19 min 30 s), so the whole run takes longer than one working day of eight
-  hours there, and it continues on its build from the saved routed database.
-- fail_ready's output margin at SS fell from +151 ps (release 1.2) to +17.5 ps in
+- fail_ready's output margin at SS fell from +151 ps (release 1.2) to +17.6 ps in
   release 1.4. Its latest path is now clamp_release, from the west block through three
   BUFx2 spares of the band to the band clamp; the data path from the analysis domain has
   +224 ps. clamp_release changes only on the sequencer's power steps.
@@ -148,7 +138,11 @@ Open:
   cells by port net; `make check-band` fails on the base (clamp 224.3 um, port gate 53.2 um
   from the pin). A new base needs the floorplan to select clamps and port gates.
 - The route time: 2 h 19 min 30 s at 12 threads for release 1.2 (2 h 01 min for release
-  1.1), the first two passes over the whole block about an hour of it.
+  1.1), the first two passes over the whole block about an hour of it. On the machine of
+  release 1.4's release run, which routes at about half that speed, it took 4 h 46 min 32 s,
+  and one clean `make signoff` ran for about 8 h 52 min, longer than one working session
+  of eight hours; that run was stopped once after the detailed route and went on by its
+  content stamps.
 - The smallest margins of release 1.2 and 1.4 at sign-off: setup +0.3 ps at SS (u_uf1's
   op_union register to the enable of a u_solve clock gate), hold +1.6 ps at FF (a u_uf1
   register to a register file's write address) and the worst data slew 309.8 ps against
