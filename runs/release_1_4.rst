@@ -247,6 +247,10 @@ and both netlists read back (79,703 instances), the late and early Liberty model
 earliest arrival 1,097.96 ps (the second layout's figures), and the written
 ``rockwood_sleep.sdc`` holds ``spare_g26_and2_0/B`` at 0.
 
+``.ci/run`` from a clean clone of 9b2fcde (this record's figures; documents differ from
+de053f8) with an empty HOME passed 10 of 10 in 37 min 43 s on the same machine, 19 min 49 s
+of it the flow to placement.
+
 The two earlier release runs of release 1.4 did not end: one ``make gds`` from commit
 8cd18d8 was stopped after global routing, since its detailed route (peak 36.5 GB) and
 the revision's sign-off (about 20 GB) do not fit side by side in 47 GB, and one ``make
