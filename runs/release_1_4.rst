@@ -247,6 +247,28 @@ and both netlists read back (79,703 instances), the late and early Liberty model
 earliest arrival 1,097.96 ps (the second layout's figures), and the written
 ``rockwood_sleep.sdc`` holds ``spare_g26_and2_0/B`` at 0.
 
+Excerpts of the run's logs (``make signoff``, the ``--release`` run and
+``make eco-check-views``):
+
+.. code-block:: text
+
+   [INFO DRT-0267] cpu time = 51:37:12, elapsed time = 04:46:32, memory = 32348.20 (MB), peak = 36641.31 (MB)
+   ECO route: 12 nets and 19 held neighbours in 4 rounds, 36 min 8 s of routing at 12 threads, no marker left in the router's check of the routed nets
+   SIGNOFF PASS rockwood: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS base check, database: every instance keeps its name, master, orientation and place
+   PASS base check, GDS: the top cell holds the same cell instances, each in the same place
+   mask layers that differ: M1, M2, M3, M4, M5, V1, V2, V3, V4
+   PASS: 1 north-edge outputs with port gate and clamp in the band within 20.0 um of the pin
+   SIGNOFF PASS rockwood_rev3: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   make signoff rc=0
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS rockwood_rev3: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS LEF and rockwood.v read back
+   PASS LEF and rockwood_supplies.v read back
+   PASS slow: the models' port timing within 5.0 ps of the block's
+   PASS typical: the models' port timing within 5.0 ps of the block's
+   PASS fast: the models' port timing within 5.0 ps of the block's
+
 ``.ci/run`` from a clean clone of 9b2fcde (this record's figures; documents differ from
 de053f8) with an empty HOME passed 10 of 10 in 37 min 43 s on the same machine, 19 min 49 s
 of it the flow to placement.
